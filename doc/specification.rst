@@ -1,0 +1,413 @@
+.. ============================================================================
+.. specification.rst : uplink decoder partition specification
+.. ============================================================================
+
+=====================================================
+Uplink decoder partition ``uplink_decoder``
+=====================================================
+
+1 Design
+========
+
+The uplink decoder partition takes four deserialized e-link lanes from the
+front-end ASICs of one detector module, finds each lane's frames, decodes their
+BCH codewords, stores the payloads in SECDED-protected SRAM, corrects them in
+place and sends every decoded frame to the aggregator on a valid/ready link.
+It is one hardened level in sky130hd, clocked at 80 MHz. All state outside the
+SRAMs is triplicated and voted. Two revisions share one outline and one pin
+placement: revision A (base) and revision B (frame-sequence checking).
+
+The units are listed below, in data-flow order.
+
+========================== ===== ==============================================
+Unit                       Count Function
+========================== ===== ==============================================
+``uld_lane_rx``            4     Header lock, descrambler, syndromes, SECDED
+                                 encoder, payload words to the frame buffer
+``uld_frame_buffer``       4     SRAM pair, port control, slots, tag store
+``uld_locator``            1     Simplified inversionless Berlekamp-Massey
+``uld_chien``              1     Parallel Chien search
+``uld_corrector``          1     Error positions to word and bit, per lane
+``uld_rmw``                4     Read-modify-write of flagged words
+``uld_scrubber``           4     Background SECDED scrub of the SRAM pair
+``uld_readout``            1     Round-robin readout, four 64-bit beats
+``uld_ahb_slave``          1     AHB-Lite slave on ``hclk``
+``uld_regs``               1     Configuration, status, counters, injection
+========================== ===== ==============================================
+
+2 Frame format
+==============
+
+2.1 Lanes and bit order
+-----------------------
+
+Lane n carries ``elink_data[8n+7:8n]``, one byte per ``clk`` cycle. Bit 7 of a
+lane byte is the earliest bit of the serial stream. A frame is 256 bits long
+and may start at any bit position of the stream.
+
+The fields of a frame are given in transmission order below.
+
+=========== ====== ===================================================
+Field       Bits   Content
+=========== ====== ===================================================
+Sync        16     ``16'hEB90``, most significant bit first
+Counter     8      Frame counter, most significant bit first
+Codeword    232    Scrambled BCH codeword, degree 231 first
+=========== ====== ===================================================
+
+2.2 Scrambler
+-------------
+
+The codeword is scrambled by an additive scrambler with polynomial
+x^15 + x^14 + 1. Its state ``s[14:0]`` is loaded with ``15'h7FFF`` at the end
+of every header. For each codeword bit, in transmission order, the key bit is
+``k = s[14] ^ s[13]``, the state becomes ``{s[13:0], k}``, and the line bit is
+the codeword bit XOR ``k``. Descrambling is the same operation.
+
+2.3 BCH code
+------------
+
+The code is BCH(255,231) with t = 3 over GF(2^8), field polynomial
+p(x) = x^8 + x^4 + x^3 + x^2 + 1 (``8'h1D`` reduction) and primitive element
+alpha = x. The generator g(x) = m1(x) m3(x) m5(x) has degree 24. The code is
+systematic and shortened to 232 bits.
+
+Payload bit p (0 to 207) is the coefficient of x^(p+24). Parity bit j (0 to
+23) is the coefficient of x^j, and the parity is the remainder of
+u(x) x^24 divided by g(x). The codeword is sent from degree 231 down to
+degree 0, so payload bit 207 is the first codeword bit on the line.
+
+The syndromes S1, S3 and S5 are the received polynomial evaluated at alpha,
+alpha^3 and alpha^5. S2 = S1^2, S4 = S2^2 and S6 = S3^2.
+
+2.4 Error locator
+-----------------
+
+The locator runs three iterations of the simplified inversionless
+Berlekamp-Massey algorithm for binary codes. Lambda and B hold the
+coefficients of degree 0 to 3, and terms above degree 3 are dropped.
+
+::
+
+    Lambda = 1,  B = x,  gamma = 1,  L = 0
+    for r = 0, 1, 2:
+        delta      = sum over i = 0..3 of Lambda_i * S(2r+1-i)      (S(m) = 0 for m < 1)
+        Lambda_new = gamma * Lambda + delta * B
+        if delta != 0 and L <= r:
+            B = x^2 * Lambda,  gamma = delta,  L = 2r + 1 - L
+        else:
+            B = x^2 * B
+        Lambda = Lambda_new
+
+A frame is correctable when L <= 3 and Lambda has exactly L roots among
+alpha^-d for d = 0 to 231. A root at alpha^-d is an error in the codeword bit of
+degree d. A correctable frame has L bits corrected. Otherwise the frame is
+uncorrectable, nothing is corrected and its corrected-bit count is 0. A frame
+whose three syndromes are zero has no error.
+
+2.5 SECDED words
+----------------
+
+The 208 payload bits are stored as eight words of 26 data bits. Word w holds
+payload bits 207-26w down to 182-26w, so word 0 is received first and word 7
+holds payload bits 25 to 0. Data bit i of word w is payload bit 26(7-w)+i.
+
+Each word is a Hsiao SECDED (32,26) codeword: bits 25 to 0 are data and bits 31
+to 26 are check bits c5 to c0. Check bit c_k is the XOR of every data bit j whose
+column has bit k set. The columns of data bits 0 to 19 are the twenty 6-bit
+values of weight 3 in increasing order (7, 11, 13, 14, 19, 21, 22, 25, 26, 28,
+35, 37, 38, 41, 42, 44, 49, 50, 52, 56). The columns of data bits 20 to 25 are
+the six values of weight 5 in increasing order (31, 47, 55, 59, 61, 62). The
+syndrome is the received check bits XOR the check bits computed from the
+received data. A zero syndrome is no error. A syndrome of odd weight is a
+single error, corrected by inverting the data bit with that column (or nothing,
+for a check bit). A nonzero syndrome of even weight is a double error, and the
+data is left as read.
+
+2.6 Tag and beats
+-----------------
+
+Each decoded frame leaves as four 64-bit beats. The tag has 48 bits, laid out
+as in the table below.
+
+=========== ======= ====================================================
+Tag bits    Width   Content
+=========== ======= ====================================================
+47:46       2       Lane
+45:38       8       Frame counter as received
+37:36       2       Bits corrected by the BCH decoder (0 to 3)
+35          1       Uncorrectable
+34:0        35      Reserved, 0 in revision A
+=========== ======= ====================================================
+
+The beats are given below. ``agg_last`` is high with beat 3 only.
+
+====== ==========================================
+Beat   ``agg_data[63:0]``
+====== ==========================================
+0      payload bits 207 to 144
+1      payload bits 143 to 80
+2      payload bits 79 to 16
+3      payload bits 15 to 0, then tag bits 47 to 0
+====== ==========================================
+
+The payload is the stored payload after SECDED correction of every word by the
+readout. A frame is uncorrectable when the BCH decoder fails (section 2.4), when
+the read-modify-write engine finds a double error in a word it must correct, or
+when the readout finds a double error in any word of the frame.
+
+3 Lane receiver
+===============
+
+3.1 Header lock
+---------------
+
+Each enabled lane searches its stream for the sync pattern at every bit
+offset. Where several offsets match in one cycle, the earliest bit wins. Lock
+follows the states below. ``LOCK_CONFIRM`` and ``MISS_LIMIT`` are fields of
+``LOCK_CFG``, and a value of 0 acts as 1.
+
+========== =========================================================== ===============
+State      Event                                                       Next
+========== =========================================================== ===============
+HUNT       Sync found; count = 1                                       CONFIRM, or
+                                                                       LOCKED if count
+                                                                       reaches
+                                                                       LOCK_CONFIRM
+CONFIRM    Sync at the expected position 256 bits later; count + 1     LOCKED when
+                                                                       count reaches
+                                                                       LOCK_CONFIRM
+CONFIRM    No sync at the expected position                            HUNT
+LOCKED     Sync at the expected position; misses = 0                   LOCKED
+LOCKED     No sync at the expected position; misses + 1                HUNT when misses
+                                                                       reach
+                                                                       MISS_LIMIT
+========== =========================================================== ===============
+
+A frame is accepted when its header moves the lane into LOCKED or arrives in
+LOCKED with a matching sync, and the frame buffer has a free slot. With no free
+slot, or before the frame buffer is ready, the frame is dropped and counted in
+``FRAMES_DROPPED``. A loss of lock is counted in ``SYNC_LOSSES``. Lock changes
+only at header positions, so an accepted frame is always received whole unless
+its lane is disabled.
+
+3.2 Payload and syndromes
+-------------------------
+
+The receiver descrambles the codeword, accumulates S1, S3 and S5 over all 232
+bits, packs the payload into the eight 26-bit words of section 2.5, encodes each
+as a SECDED word and writes it to its frame buffer as soon as it is complete.
+At the end of the codeword a frame with three zero syndromes is complete. Any
+other frame is sent with its syndromes to the shared locator.
+
+3.3 Disabled lanes
+------------------
+
+A lane whose ``CTRL.LANE_EN`` bit is 0 has its receiver's clocks stopped and
+is not locked. A frame in progress when its lane is disabled is abandoned and
+its slot is not used. When the lane is enabled again, every register of its
+receiver is reloaded and the lane starts in HUNT.
+
+4 Frame buffer
+==============
+
+4.1 SRAM map
+------------
+
+Each lane owns two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The even
+macro holds words 0, 2, 4 and 6 of every slot, and the odd macro words 1, 3, 5
+and 7, at address 4 x slot + word/2. A lane has 64 slots, used in circular
+order. A slot is taken when a frame is accepted, and freed when the readout has
+read all its words.
+
+After a core reset the frame buffer writes the all-zero word, a valid SECDED
+codeword, into all 512 words (256 cycles), then reports ready
+(``STATUS.BUFFER_READY``). Frames arriving before that are dropped.
+
+4.2 Port rules
+--------------
+
+The requesters of each port are listed below in priority order.
+
+====== =================================================================
+Port   Requesters, highest first
+====== =================================================================
+0 (RW) Initial fill; lane writer; read-modify-write engine; scrubber
+       write-back
+1 (R)  Readout; scrubber read
+====== =================================================================
+
+The lane writer never waits. A port 1 read never targets the word that port 0
+writes in the same cycle: a scrubber read waits, and a scrubber write-back
+waits for a readout read of the same word. A write to a word between a
+scrubber's read of it and its write-back cancels the write-back. A frame
+becomes ready for readout when it is complete and its corrections are written,
+and a lane's frames are read in the order they were accepted.
+
+4.3 Tag store
+-------------
+
+Each slot has a tag entry holding the frame counter, the corrected-bit count,
+the uncorrectable flag and a done flag. Entries are written through one clock
+gate per entry and copy, and read through a voter. On every cycle without a
+write, one entry, in rotation, is rewritten from its own vote, so that an upset
+copy is repaired within 64 idle cycles.
+
+5 Shared BCH decoder
+====================
+
+The locator holds one syndrome register per lane and takes lanes in
+round-robin order. Each frame takes three one-cycle iterations (section 2.4).
+The Chien search evaluates ``CHIEN_POSITIONS`` degrees per cycle, from degree 0
+upwards, and its clocks are stopped while it is idle. The corrector turns each
+root of degree d >= 24 into payload bit p = d - 24, word 7 - p/26 and data bit
+p mod 26, and sends the frame's corrections to its lane. Roots in the parity
+(d < 24) are counted but need no write. The shared units accept a new frame
+every 8 cycles or less.
+
+6 Read-modify-write and scrubbing
+=================================
+
+Each lane's engine takes its corrections in order, with room for two frames.
+For each word with one or two flagged bits it reads the word on port 0, applies
+SECDED correction, inverts the flagged bits, encodes the word and writes it
+back. A word with a SECDED double error is not written, and the frame becomes
+uncorrectable. The engine then completes the frame's tag.
+
+Each lane's scrubber, while ``CTRL.SCRUB_EN`` is 1 and the buffer is ready,
+reads the words of both macros in turn (even macro then odd macro at each
+address, addresses 0 to 255 and round again) on port 1 cycles that the readout
+leaves free. A single error is corrected and written back on port 0 under the
+rules of section 4.2. A double error is counted and left.
+
+7 Readout
+=========
+
+The readout takes the lanes whose oldest frame is ready in round-robin order,
+starting after the lane served last. It reads the frame's four word pairs on
+port 1, corrects each word, and sends the frame as four beats (section 2.6).
+A beat is transferred on a rising ``clk`` edge with ``agg_valid`` and
+``agg_ready`` both high. While ``agg_valid`` is high and ``agg_ready`` is low,
+``agg_data``, ``agg_last`` and ``agg_valid`` hold. Frames are never interleaved.
+With four full lanes, a decoded frame leaves every 8 cycles.
+
+8 Redundancy
+============
+
+Every register outside the SRAMs has three copies (A, B and C) in
+``uld_tmr_reg``. The voted value feeds one copy of the logic, and every loop
+closes through a voter, so an upset copy is rewritten on its next clock. Each
+voter flags disagreement, each unit ORs and registers its flags, and the unit's
+vote-mismatch counter counts the rising edges of that flag. A disagreement that
+lasts counts once.
+
+The core domain has one reset synchronizer per copy, and each copy's
+registers have their own reset tree. Mismatch counting starts 4 cycles after the
+core reset is released, so an ordinary reset leaves every counter at zero.
+Each copy of a clock-domain crossing has its own synchronizer, and the copies
+are voted after synchronization.
+
+The three copies of every voted flop, and of every per-copy clock gate,
+synchronizer and reset-tree buffer, are placed at least 10 um apart, following
+the spacing of redundant copies in the TriglaV reference (section 2.3).
+Combinational logic is single, so a transient on it can be captured by all
+three copies. This is a residual risk.
+
+9 Clocks, resets and modes
+==========================
+
+=========== ============ ============ ================================
+Mode        ``clk``      ``hclk``     Case analysis
+=========== ============ ============ ================================
+``func``    12.5 ns      25 ns        ``scan_mode`` = 0, ``scan_en`` = 0
+``shift``   50 ns        50 ns        ``scan_mode`` = 1, ``scan_en`` = 1
+=========== ============ ============ ================================
+
+``clk`` and ``hclk`` are asynchronous. ``rst_n`` resets the core domain: it is
+asserted asynchronously and released through the synchronizers. ``hresetn``
+resets the AHB domain and is released synchronously to ``hclk`` by the system.
+
+While the core domain is in reset, ``agg_valid`` is low, the lanes are ignored,
+and every AHB transfer ends with an ERROR response. A core reset alone leaves
+the AHB slave's state untouched. The AHB side learns of the end of a core reset
+through a synchronizer, so transfers that start in the first few ``hclk`` cycles
+after ``rst_n`` rises also end with ERROR.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is OKAY.
+An AHB reset alone leaves decoding, configuration and counters running. The
+slave accepts a transfer in the first cycle after ``hresetn`` rises.
+
+In shift mode every clock gate is forced on through its test enable, the reset
+synchronizers are bypassed, and eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``.
+
+10 Registers
+============
+
+10.1 Access
+-----------
+
+Registers are 32 bits wide and are accessed by 32-bit transfers
+(``hsize`` = 2) at word-aligned addresses. Another size, an unaligned address or
+an address outside the map ends with an ERROR response and has no effect.
+Writes to read-only bits are ignored. A transfer completes after wait states
+while it crosses to the core domain.
+
+10.2 Map
+--------
+
+The register map is given below. Counters are 16 bits wide, read in bits 15
+to 0, and stop at ``16'hFFFF``.
+
+================ ====================== ====== =====================================================
+Address          Name                   Access Fields
+================ ====================== ====== =====================================================
+``0x000``        ``ID``                 RO     ``32'h554C_4441``
+``0x004``        ``CTRL``               RW     [3:0] LANE_EN (reset ``4'hF``), [4] SCRUB_EN (reset 1)
+``0x008``        ``LOCK_CFG``           RW     [3:0] LOCK_CONFIRM (reset 2), [11:8] MISS_LIMIT (reset 3)
+``0x00C``        ``STATUS``             RO/W1C [3:0] LANE_LOCKED, [7:4] BUFFER_READY,
+                                               [8] UNCORRECTABLE (write 1 to clear)
+``0x010``        ``COUNTER_CLEAR``      WO     [0] clear the mismatch counters, [1] clear the lane
+                                               counters; reads 0
+``0x014``        ``INJECT_RESET``       RW     [4:0] UNIT, [6:5] COPY, [31] FIRE (reads 0)
+``0x018``        ``INJECT_SRAM``        RW     [1:0] LANE, [6:2] BIT0, [11:7] BIT1, [12] TWO_BITS,
+                                               [31] ARM
+``0x100 + 4u``   ``MISMATCH[u]``        RO     Vote-mismatch count of unit u, u = 0 to 21
+``0x200 + 32n``  ``FRAMES_RECEIVED[n]`` RO     Frames of lane n accepted
+``0x204 + 32n``  ``FRAMES_DROPPED[n]``  RO     Frames of lane n dropped for want of a slot
+``0x208 + 32n``  ``SYNC_LOSSES[n]``     RO     Losses of lock of lane n
+``0x20C + 32n``  ``BCH_CORRECTED[n]``   RO     Bits corrected by the BCH decoder in lane n
+``0x210 + 32n``  ``BCH_FAILED[n]``      RO     Frames of lane n that the BCH decoder could not
+                                               correct
+``0x214 + 32n``  ``SECDED_SINGLE[n]``   RO     Single errors corrected in lane n's SRAMs (engine,
+                                               scrubber and readout)
+``0x218 + 32n``  ``SECDED_DOUBLE[n]``   RO     Double errors found in lane n's SRAMs
+================ ====================== ====== =====================================================
+
+The units are numbered as follows: 0 to 3 lane receivers, 4 to 7 frame buffers,
+8 to 11 read-modify-write engines, 12 to 15 scrubbers, 16 locator, 17 Chien
+search, 18 corrector, 19 readout, 20 registers, 21 AHB slave.
+
+A counter that is cleared and incremented in the same cycle holds the
+increment. ``STATUS.UNCORRECTABLE`` is set when the readout transfers beat 3 of
+an uncorrectable frame, and ``uncorrectable_error`` follows it.
+
+11 Upset injection
+==================
+
+Writing ``INJECT_RESET`` with FIRE set resets copy COPY (0 = A, 1 = B,
+2 = C) of unit UNIT for one cycle, through a gate on that copy's reset tree.
+UNIT values above 20 and COPY value 3 do nothing. The voters repair the copy on
+the next clock, and the unit's mismatch counter counts one.
+
+Writing ``INJECT_SRAM`` with ARM set inverts bit BIT0, and BIT1 as well when
+TWO_BITS is set, of the next payload word that lane LANE's writer stores. ARM
+reads 1 until that write is done.
+
+12 Performance
+==============
+
+Each lane delivers a frame every 32 cycles. With four full lanes the shared
+units see a frame every 8 cycles on average and four at once at worst, and a
+decoded frame leaves every 8 cycles. The testbench measures this as the
+streaming cycles over the frames delivered.
