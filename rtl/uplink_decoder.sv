@@ -32,7 +32,7 @@ module uplink_decoder
 
   // ---------------------------------------------------------------- resets and configuration
   logic [CORE_UNITS-1:0][2:0] unit_rst_n;
-  logic [CORE_UNITS-1:0]      unit_mismatch;
+  logic [UNIT_REGS-1:0]       unit_mismatch;
 
   logic [LANES-1:0]           lane_enable;
   logic                       scrub_enable;
