@@ -1,0 +1,116 @@
+# ============================================================================
+# copies.tcl : per-copy cells by name and by reset tree
+# ============================================================================
+
+# Register copies are copy_a, copy_b and copy_c inside the voted register, and
+# other per-copy instances end in _copy_a, _copy_b or _copy_c.
+proc copy_of_name {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {(?:^|[._])copy_([abc])(?:[.\[$]|$)} $plain -> letter]} {
+    return $letter
+  }
+  return ""
+}
+
+proc is_sequential {master} {
+  return [regexp {^sky130_fd_sc_hd__(s?e?df|dlx|dlr|s?dlclkp)} [$master getName]]
+}
+
+proc is_reset_pin {iterm} {
+  return [regexp {^(RESET_B|SET_B)$} [[$iterm getMTerm] getName]]
+}
+
+# Cells whose whole fan-out ends on reset pins of one copy's registers, such
+# as reset buffers and injection gates, belong to that copy as well.
+proc reset_tree_cells {} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  set candidates [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set letter [copy_of_name [$inst getName]]
+    if {$letter eq ""} { continue }
+    dict set owner $inst $letter
+    if {![is_sequential [$inst getMaster]]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[is_reset_pin $iterm] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [list [$iterm getNet] $letter]
+      }
+    }
+  }
+
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier item]
+    lassign $item net letter
+    if {[dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [is_sequential $master] || [dict exists $owner $driver]} { continue }
+      dict set candidates $driver $letter
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend frontier [list [$input getNet] $letter]
+        }
+      }
+    }
+  }
+
+  # Keep a candidate only while all its loads are that copy's reset pins or
+  # other kept candidates of the copy.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {inst letter} $candidates {
+      set pure 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} { set pure 0; break }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} { continue }
+          set load_inst [$load getInst]
+          if {[dict exists $candidates $load_inst] && [dict get $candidates $load_inst] eq $letter} { continue }
+          if {[dict exists $owner $load_inst] && [dict get $owner $load_inst] eq $letter
+              && [is_sequential [$load_inst getMaster]] && [is_reset_pin $load]} { continue }
+          set pure 0
+          break
+        }
+        if {!$pure} { break }
+      }
+      if {!$pure} {
+        dict unset candidates $inst
+        set changed 1
+      }
+    }
+  }
+  return $candidates
+}
+
+# Every named per-copy cell and every reset-tree cell joins its copy's group.
+proc group_copies {} {
+  set block [ord::get_db_block]
+  set added 0
+  set groups [dict create]
+  foreach letter {a b c} {
+    set group [$block findGroup copy_$letter]
+    if {$group eq "NULL"} { error "copies: no group copy_$letter" }
+    dict set groups $letter $group
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+    set letter [copy_of_name [$inst getName]]
+    if {$letter eq ""} { continue }
+    [dict get $groups $letter] addInst $inst
+    incr added
+  }
+  dict for {inst letter} [reset_tree_cells] {
+    if {[$inst getGroup] ne "NULL"} { continue }
+    [dict get $groups $letter] addInst $inst
+    incr added
+  }
+  return $added
+}

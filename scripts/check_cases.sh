@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_cases.sh : each layout check fails on its bad input
+# ============================================================================
+# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF
+set -u
+
+views=$1
+floorplan=$2
+placed=$3
+scripts=$(dirname "$0")
+root=$(cd "$scripts/.." && pwd)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+status=0
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  local output
+  output=$("$@" 2>&1)
+  local code=$?
+  if [[ $code -ne 0 ]] && grep -q "$pattern" <<<"$output"; then
+    echo "CASE PASS $name: the check failed as it must"
+  else
+    echo "CASE FAIL $name: exit $code, expected a failure matching '$pattern'"
+    echo "$output" | tail -5
+    status=1
+  fi
+}
+
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "CASE PASS $name: the check passed as it must"
+  else
+    echo "CASE FAIL $name: the check failed on a good input"
+    tail -5 "$work/$name.log"
+    status=1
+  fi
+}
+
+# copy separation
+expect_failure separation_close_copies "copies a and b 4.60 um apart" \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/separation_close_copies.def" "$views"
+expect_pass separation_apart \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/separation_apart.def" "$views"
+
+# utilization report
+expect_failure utilization_unknown_cell "no LEF view of sky130_fd_sc_hd__nand2_9" \
+  python3 "$scripts/report_utilization.py" "$views" "$root/tests/cases/utilization_unknown_cell.def"
+
+# floorplan and scan targets, with the routing layer fault patched into a copy
+mkdir -p "$work/tree/flow"
+cp "$root/flow/config.tcl" "$work/tree/flow/config.tcl"
+if patch -s -p1 -d "$work/tree" < "$root/tests/faults/routing_layer_met5.patch"; then
+  expect_failure routing_layer_met5 "FAIL  layers       flow's top routing layer met5" \
+    python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
+      --config "$work/tree/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml"
+else
+  echo "CASE FAIL routing_layer_met5: the fault patch no longer applies"
+  status=1
+fi
+
+exit $status
