@@ -25,6 +25,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 
 # ---------------------------------------------------------------- scan chains
 source $flow_dir/scan_stitch.tcl
+
+# Lockup latches are new instances and need their supply pins joined.
+global_connect
 write_db $results_dir/stitched.odb
 
 # ---------------------------------------------------------------- electrical repair
@@ -45,6 +48,7 @@ repair_design
 puts "place: [group_copies] cells joined their copy's bands after repair_timing"
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ---------------------------------------------------------------- save
 write_db  $results_dir/placed.odb

@@ -1,0 +1,182 @@
+# ============================================================================
+# Makefile : build, check and sign off uplink_decoder
+# ============================================================================
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------- settings
+DESIGN    := uplink_decoder
+BUILD     := build
+THREADS   := 8
+SIGNOFF   := signoff/$(DESIGN).toml
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT       := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB  := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO     := sky130_sram_1kbyte_1rw1r_32x256_8
+
+SYNTH_DIR  := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+VIEWS_DIR  := $(LAYOUT_DIR)/views
+STAMPS     := $(BUILD)/stamps
+
+MACRO_LIB := $(VIEWS_DIR)/$(MACRO)_TT_1p8V_25C.lib
+MACRO_LEF := $(VIEWS_DIR)/$(MACRO).lef
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ---------------------------------------------------------------- content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# that depends on it is redone for new content and never for a new date.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); { $(TOOL_VERSIONS); } 2>&1 | grep -v '^generated-by'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------- macro views
+# Run-time copies of the SRAM views, shared by synthesis and layout. The
+# Liberty loses the 0.04 ns pin limit, which stops repair at the slow corner,
+# and the SDC's limit holds those pins instead.
+$(MACRO_LIB) $(MACRO_LEF) &: flow/macro_views.tcl
+	tclsh flow/macro_views.tcl $(KIT)/sky130_sram_macros/lef/$(MACRO).lef \
+	  $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25C.lib $(VIEWS_DIR)
+
+.PHONY: macros
+macros: $(MACRO_LIB) $(MACRO_LEF)
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC     := $(SYNTH_DIR)/$(DESIGN).sdc
+
+$(STAMPS)/synth: $(MACRO_LIB) $(MACRO_LEF) FORCE
+	$(call stamp,$(RTL_FILES) design.json constraints/func.sdc tools/tools.mk $(SYNTHESIS_INPUTS) $(MACRO_LIB) $(MACRO_LEF))
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call run-synthesis,$(SYNTH_DIR),constraints/func.sdc)
+	cp constraints/func.sdc $(SYNTH_SDC)
+	python3 checks/unit_counts.py $(SYNTH_NETLIST) $(CELL_LIB) $(MACRO_LIB) | tee $(SYNTH_DIR)/units.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+# ---------------------------------------------------------------- model
+.PHONY: model
+model:
+	@mkdir -p $(BUILD)/model
+	for script in model/*.sh; do bash "$$script" $(BUILD)/model; done
+
+# ---------------------------------------------------------------- bench
+# The testbench runs in Verilator, as the sign-off runs it.
+.PHONY: bench
+bench: $(BUILD)/bench.passed
+
+# ---------------------------------------------------------------- layout
+# The layout scripts take the synthesized netlist and constraints above.
+FLOORPLAN_DEF := $(LAYOUT_DIR)/floorplan.def
+PLACED_DEF    := $(LAYOUT_DIR)/placed.def
+PLACED_NET    := $(LAYOUT_DIR)/placed.v
+LAYOUT_FILES   = $(sort $(wildcard flow/* scripts/*))
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(MACRO_LEF) $(MACRO_LIB) $(LAYOUT_FILES))
+
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan
+	@mkdir -p $(LAYOUT_DIR)
+	$(call run-router,flow/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
+
+$(STAMPS)/place: $(FLOORPLAN_DEF) FORCE
+	$(call stamp,$(FLOORPLAN_DEF) $(LAYOUT_FILES))
+
+$(PLACED_DEF) $(PLACED_NET) &: $(STAMPS)/place
+	$(call run-router,flow/place.tcl,$(LAYOUT_DIR)/place.log)
+
+.PHONY: floorplan place
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACED_DEF) $(PLACED_NET)
+
+# ---------------------------------------------------------------- checks on the placed layout
+# Unmatched constraints, unconstrained endpoints, illegal macros and open
+# supply pins, in each mode. A check that prints no verdict fails too.
+CHECK_DIR := $(BUILD)/checks
+MODES     := func shift
+
+$(STAMPS)/placed-checks: $(PLACED_DEF) FORCE
+	$(call stamp,$(PLACED_DEF) $(MODES:%=constraints/%.sdc) checks/placed.tcl flow/config.tcl)
+
+$(CHECK_DIR)/placed.passed: $(STAMPS)/placed-checks
+	@mkdir -p $(CHECK_DIR)
+	for mode in $(MODES); do \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_DEF=$(PLACED_DEF) \
+	    $(call run-router,checks/placed.tcl,$(CHECK_DIR)/placed_$$mode.log); \
+	done
+	grep -h '^CHECK' $(MODES:%=$(CHECK_DIR)/placed_%.log)
+	test "$$(cat $(MODES:%=$(CHECK_DIR)/placed_%.log) | grep -c '^CHECK PASS')" -eq $$((6 * $(words $(MODES))))
+	touch $@
+
+.PHONY: placed-checks
+placed-checks: $(CHECK_DIR)/placed.passed
+
+# ---------------------------------------------------------------- equivalence
+PROOF_DIR := $(BUILD)/equivalence
+
+$(STAMPS)/equivalence: $(PLACED_NET) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(RTL_FILES) $(PLACED_NET) $(SYNTH_NETLIST) $(MACRO_LIB) tools/tools.mk $(EQUIVALENCE_INPUTS))
+
+$(PROOF_DIR)/passed: $(STAMPS)/equivalence
+	$(call run-equivalence,$(PLACED_NET),$(PROOF_DIR))
+	touch $@
+
+.PHONY: equivalence
+equivalence: $(PROOF_DIR)/passed
+
+# ---------------------------------------------------------------- sign-off
+SIGNOFF_FILES := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json $(MODES:%=constraints/%.sdc)
+BENCH_FILES    = $(RTL_FILES) $(sort $(wildcard tb/*)) $(SIGNOFF_FILES)
+
+$(STAMPS)/bench: FORCE
+	$(call stamp,$(BENCH_FILES))
+
+$(BUILD)/bench.passed: $(STAMPS)/bench
+	signoff run $(SIGNOFF) --only lock,design,bench
+	touch $@
+
+$(STAMPS)/early: $(PLACED_DEF) $(MACRO_LEF) FORCE
+	$(call stamp,$(PLACED_DEF) $(MACRO_LEF) $(SIGNOFF_FILES))
+
+$(BUILD)/early.passed: $(STAMPS)/early
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	touch $@
+
+.PHONY: early signoff
+early: $(BUILD)/early.passed
+
+signoff: $(MACRO_LEF)
+	signoff run $(SIGNOFF)
+
+# ---------------------------------------------------------------- continuous integration
+.PHONY: ci ci-bench ci-flow
+ci-bench: $(BUILD)/bench.passed
+
+ci-flow: placed-checks layout-checks
+
+# The proof and the early sign-off read the same placed layout and run side by side.
+ci: ci-bench ci-flow
+	$(MAKE) --no-print-directory -j 2 --output-sync=target equivalence early
+
+# ---------------------------------------------------------------- housekeeping
+.PHONY: clean
+clean:
+	find -L $(BUILD) -mindepth 1 -maxdepth 1 -exec rm -rf {} +
