@@ -4,7 +4,7 @@
 module uld_bch_decoder
   import uld_pkg::*;
 #(
-  parameter int CHIEN_POSITIONS = 40
+  parameter int CHIEN_POSITIONS = 34
 ) (
   input  logic                   clk,
   input  logic [2:0]             locator_rst_n,

@@ -4,7 +4,7 @@
 module uld_chien
   import uld_pkg::*;
 #(
-  parameter int CHIEN_POSITIONS = 40
+  parameter int CHIEN_POSITIONS = 34
 ) (
   input  logic            clk,
   input  logic [2:0]      rst_n,
@@ -269,12 +269,17 @@ module uld_chien
 
   assign count_base = (stage_cycle == 3'd0) ? 2'd0 : count;
 
+  // The clamp only keeps the index inside the array; pick never reaches 3.
+  logic [1:0] pick;
+
   always_comb begin
     count_next  = count;
     degree_next = degree;
+    pick        = 2'd0;
     if (root_valid) begin
       for (int k = 0; k < 3; k++) begin
-        if (3'(k) >= 3'(count_base)) degree_next[k] = {stage_cycle, found_index[2'(k - count_base)]};
+        pick = 2'(k) - count_base;
+        if (3'(k) >= 3'(count_base)) degree_next[k] = {stage_cycle, found_index[(pick == 2'd3) ? 2'd2 : pick]};
       end
       count_next = (3'(count_base) + 3'(found) > 3'd3) ? 2'd3 : 2'(count_base + found);
     end

@@ -4,7 +4,7 @@
 module uld_corrector
   import uld_pkg::*;
 #(
-  parameter int CHIEN_POSITIONS = 40
+  parameter int CHIEN_POSITIONS = 34
 ) (
   input  logic            clk,
   input  logic [2:0]      rst_n,

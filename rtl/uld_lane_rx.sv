@@ -390,14 +390,14 @@ module uld_lane_rx
   // ---------------------------------------------------------------- payload words
   // Word w ends in codeword byte 3, 6, 9, 12, 16, 19, 22 or 25, with 6, 4, 2
   // or 0 later bits of that byte below it.
-  logic [31:0] packing;
+  logic [32:0] packing;
   logic        word_complete;
   logic [2:0]  word_number;
   logic [2:0]  word_shift;
   logic [6:0]  word_select;
 
   assign payload_next = {payload[15:0], code_byte};
-  assign packing      = {payload, code_byte};
+  assign packing      = {1'b0, payload, code_byte};
 
   always_comb begin
     case (position)
@@ -419,7 +419,7 @@ module uld_lane_rx
 
   assign word_valid_next = active && word_complete && !clear;
   assign word_index_next = word_complete ? word_number : word_index;
-  assign word_data_next  = word_complete ? secded_encode(packing[5'(word_shift) +: 26]) : word_data;
+  assign word_data_next  = word_complete ? secded_encode(packing[6'(word_shift) +: 26]) : word_data;
 
   // ---------------------------------------------------------------- frame control
   logic frame_end;

@@ -146,16 +146,16 @@ module uld_rmw
   logic       double_found;
 
   // A word is handled at its first flagged position, with every flag on it.
-  logic [1:0]  position_index;
   logic        first_of_word;
   logic [2:0]  word_selected;
   logic [31:0] flip_wide;
   logic [25:0] flip_mask;
 
   always_comb begin
-    position_index = (position == 2'd3) ? 2'd0 : position;
-    word_selected  = word[position_index];
-    first_of_word  = (position != 2'd3) && position_valid[position_index];
+    word_selected  = (position == 2'd2) ? word[2] : (position == 2'd1) ? word[1] : word[0];
+    first_of_word  = (position == 2'd2) ? position_valid[2] :
+                     (position == 2'd1) ? position_valid[1] :
+                     (position == 2'd0) ? position_valid[0] : 1'b0;
     for (int j = 0; j < 3; j++) begin
       if (j < int'(position) && position_valid[j] && word[j] == word_selected) first_of_word = 1'b0;
     end
