@@ -88,7 +88,8 @@ bench: $(BUILD)/bench.passed
 FLOORPLAN_DEF := $(LAYOUT_DIR)/floorplan.def
 PLACED_DEF    := $(LAYOUT_DIR)/placed.def
 PLACED_NET    := $(LAYOUT_DIR)/placed.v
-LAYOUT_FILES   = $(sort $(wildcard flow/* scripts/*))
+# The later stages' own scripts (flow.mk) feed only those stages.
+LAYOUT_FILES   = $(sort $(filter-out $(LATER_STAGE_FILES),$(wildcard flow/* scripts/*)))
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(MACRO_LEF) $(MACRO_LIB) $(LAYOUT_FILES))
@@ -170,7 +171,7 @@ signoff: $(MACRO_LEF)
 .PHONY: ci ci-bench ci-flow
 ci-bench: $(BUILD)/bench.passed
 
-ci-flow: placed-checks layout-checks
+ci-flow: placed-checks layout-checks check-cases
 
 # The proof and the early sign-off read the same placed layout and run side by side.
 ci: ci-bench ci-flow

@@ -411,3 +411,122 @@ Each lane delivers a frame every 32 cycles. With four full lanes the shared
 units see a frame every 8 cycles on average and four at once at worst, and a
 decoded frame leaves every 8 cycles. The testbench measures this as the
 streaming cycles over the frames delivered.
+
+13 Size
+=======
+
+The planned size was 36,000 cells. The trial synthesis of the full design
+(run place-06, commit ``18c01d6``) counts 71,840 cells and 22,635 flip-flops,
+so the planned size is corrected here to about 72,000 synthesized cells. Nothing
+was added or removed to move the count. The cells are listed by unit below.
+
+=============================== ======= ========== ==============
+Unit                            Cells   Flip-flops Area (um2)
+=============================== ======= ========== ==============
+Lane receivers (4)              7,161   1,956      85,661
+Frame buffers with tag stores   32,324  12,540     474,530
+Read-modify-write engines (4)   6,569   1,536      75,416
+Scrubbers (4)                   1,824   168        15,994
+Locator                         3,445   714        36,853
+Chien search                    3,153   384        29,750
+Corrector                       536     120        5,903
+Readout                         5,648   1,923      76,999
+Registers                       10,352  3,066      124,750
+AHB slave                       493     159        6,322
+Core resets and top level       335     69         3,030
+Total standard cells            71,840  22,635     935,208
+=============================== ======= ========== ==============
+
+The estimate of about 6.5 cells a state bit holds. The difference comes from
+state bits that the function needs and the first estimate left out: the tag
+stores with their done flags and two voted read ports (3,135 flip-flops a
+lane), the readout's arrival registers for four lanes, and fifty 16-bit
+counters.
+
+The Chien search positions per cycle were set from the same synthesis. The
+totals were 72,261 cells at 34, 72,489 at 40, 73,361 at 48 and 74,016 at 64,
+so ``CHIEN_POSITIONS`` is 34, which takes 7 cycles of the 8-cycle frame budget.
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+Utilization counts standard cells, taps and macros over the core area. Flip-
+flops are counted at the area of their scan replacements. With cell area A,
+macro area M and tap share t (one 0.46 um tap every 28 um of row, 1.64%), the
+core area for a utilization u is (A + M (1 - t)) / (u - t). For run place-06,
+A = 1,076,888 um2 and M = 1,525,700 um2 give a core of 6.23 mm2 at 43%.
+
+The die is a 4:1 strip with 10 um between die and core. The resulting
+figures are given below.
+
+================== =================================
+Item               Value (run place-06)
+================== =================================
+Die                5047.58 x 1263.04 um (ratio 3.996)
+Core               (10.12, 13.6) to (5037.46, 1256.64)
+Rows               457
+Utilization        42.98% floorplan, 45.46% placed
+================== =================================
+
+The outline is frozen at RTL freeze and revision B reuses it.
+
+14.2 Macros
+-----------
+
+The eight SRAMs stand unrotated in one row across the middle of the strip, in
+lane order from west to east (even macro, then odd macro). The spare width is
+shared equally, which gives 132 um channels. The row's lower edge is at
+y = 445.725 um, so the top edge lies 1.425 um above a 6.9 um routing grid line.
+Port 0, the port 1 address bits 7 to 4 and the supplies' south rings face
+south, and port 1's data and clock face north. Each macro has a 10 um halo at
+its sides and 20 um at north and south, and the channels carry soft placement
+blockages.
+
+14.3 Copy bands
+---------------
+
+The rows are grouped in periods of 30 (81.6 um): six rows for copy A, four
+free, six for B, four free, six for C and four free. Every flip-flop of a copy,
+and every per-copy clock gate, synchronizer and reset-tree cell, is fenced
+into that copy's bands. The free rows are 10.88 um high, so any two copies of
+a flop are at least that far apart. The free rows and the bands hold voters and
+logic.
+
+14.4 Pins
+---------
+
+The pins are placed by interface, as given below.
+
+============ ===================================================== =======
+Edge         Pins                                                  Layer
+============ ===================================================== =======
+South        ``elink_data``, each lane under its SRAM pair;        met2
+             ``clk`` and ``rst_n`` at the centre
+North        ``agg_data``, ``agg_valid``, ``agg_last``,            met2
+             ``agg_ready`` at the centre, 10 um pitch
+West         AHB-Lite and ``uncorrectable_error``                  met3
+East         ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` met3
+============ ===================================================== =======
+
+14.5 Power grid
+---------------
+
+The grid uses met1 rails (0.48 um) and met4 vertical straps (1.6 um wide,
+27.14 um pitch), which are the ``VDD`` and ``VSS`` pins. The SRAM rings are
+joined to the straps in the channels by met3 bars. Nothing is drawn on met5,
+which belongs to the chip. Signals route on met1 to met4.
+
+15 Clocking
+===========
+
+``clk`` enters at the south centre and ``hclk`` on the west edge. The clock
+gates of the lane receivers, the Chien search, the frame buffers' capture
+registers and the tag entries are per copy and stand in their copies' bands.
+The SRAM clock pins are balanced with the registers. Crossings between
+``clk`` and ``hclk`` are bounded by ``set_max_delay`` of 12.5 ns with hold
+false paths, and ``rst_n`` is bounded the same way into the reset
+synchronizers. In shift mode both clocks run at 50 ns, and the chains change
+clock only through a lockup latch.
