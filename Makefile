@@ -73,10 +73,8 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 # ---------------------------------------------------------------- model
-.PHONY: model
-model:
-	@mkdir -p $(BUILD)/model
-	for script in model/*.sh; do bash "$$script" $(BUILD)/model; done
+# Murphi checks of the frame buffer's port ordering, outside CI (Debian's rumur).
+include model/model.mk
 
 # ---------------------------------------------------------------- bench
 # The testbench runs in Verilator, as the sign-off runs it.

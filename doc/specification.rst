@@ -239,8 +239,10 @@ Port   Requesters, highest first
 
 The lane writer never waits. A port 1 read never targets the word that port 0
 writes in the same cycle: a scrubber read waits, and a scrubber write-back
-waits for a readout read of the same word. A write to a word between a
-scrubber's read of it and its write-back cancels the write-back. A frame
+waits for a readout read of the same word. A write to a word after the edge
+of a scrubber's read of it, and before its write-back is granted, cancels the
+write-back. A write-back that loses port 0 is dropped, and the word is read
+again on the scrubber's next turn. A frame
 becomes ready for readout when it is complete and its corrections are written,
 and a lane's frames are read in the order they were accepted.
 
@@ -272,7 +274,9 @@ Each lane's engine takes its corrections in order, with room for two frames.
 For each word with one or two flagged bits it reads the word on port 0, applies
 SECDED correction, inverts the flagged bits, encodes the word and writes it
 back. A word with a SECDED double error is not written, and the frame becomes
-uncorrectable. The engine then completes the frame's tag.
+uncorrectable. The engine completes the frame's tag only after its last write
+has been granted on port 0, so a frame is never offered to the readout with a
+correction still on its way.
 
 Each lane's scrubber, while ``CTRL.SCRUB_EN`` is 1 and the buffer is ready,
 reads the words of both macros in turn (even macro then odd macro at each
@@ -288,7 +292,13 @@ starting after the lane served last. It reads the frame's four word pairs on
 port 1, corrects each word, and sends the frame as four beats (section 2.6).
 A beat is transferred on a rising ``clk`` edge with ``agg_valid`` and
 ``agg_ready`` both high. While ``agg_valid`` is high and ``agg_ready`` is low,
-``agg_data``, ``agg_last`` and ``agg_valid`` hold. Frames are never interleaved.
+``agg_data``, ``agg_last`` and ``agg_valid`` hold. ``agg_valid`` may fall
+between the beats of one frame, but frames are never interleaved.
+
+The readout leaves a lane alone while it reads that lane's frame and for 6
+cycles after it releases the slot. The release and the next head's ready flag
+pass five registers on their way round, so the readout never acts on the
+ready flag of the frame it has just released.
 With four full lanes, a decoded frame leaves every 8 cycles.
 
 8 Redundancy
@@ -390,7 +400,18 @@ search, 18 corrector, 19 readout, 20 registers, 21 AHB slave.
 
 A counter that is cleared and incremented in the same cycle holds the
 increment. ``STATUS.UNCORRECTABLE`` is set when the readout transfers beat 3 of
-an uncorrectable frame, and ``uncorrectable_error`` follows it.
+an uncorrectable frame, and ``uncorrectable_error`` follows it. A write of 1
+to that bit in the same cycle as a new uncorrectable frame leaves it set.
+
+The SECDED counters count finds, not upsets. A double error left in a stored
+word is counted again on every scrub pass until the slot is rewritten, and a
+single error that the readout corrects on its way out is counted again when
+the scrubber later finds it in the freed slot. ``FRAMES_RECEIVED`` includes
+frames abandoned by a lane disable, and a disable is not a loss of lock.
+
+``INJECT_SRAM`` arms one lane at a time, and a new write replaces an earlier
+arm. A write with ARM clear disarms. BIT1 equal to BIT0 inverts one bit, and
+bit values 26 to 31 hit check bits.
 
 11 Upset injection
 ==================

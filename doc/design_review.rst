@@ -1,0 +1,206 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their coverage
+.. ============================================================================
+
+======================================
+Design review of ``uplink_decoder``
+======================================
+
+1 Review
+========
+
+The design was reviewed against the block's requirements before design work
+started, in three independent passes: ordinary operation, limits with errors
+and mode changes, and budgets. Each pass worked concrete cases through the
+design and reported only faults it could show with a failing case. The design
+was then fixed, and the specification carries the fixes. The ordering rules of
+the frame buffer were afterwards model-checked in Murphi (section 3).
+
+An entry marked *done* has been run and passed. An entry marked *planned* names
+the run that must cover the finding and has not yet been recorded as passing.
+
+2 Findings of the review
+========================
+
+The findings, the fix taken and the run that covers each are given below.
+Section numbers refer to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four phase-aligned lanes, every frame with three errors in words 0, 2
+       and 4 of one macro. A shared corrector at the centre needs about 8
+       strip and port edges a word, 10 to 12 cycles a frame. At 9 cycles a
+       frame, lane 3's syndrome register is overwritten at cycle 96 and frames
+       are lost.
+     - Serious
+     - The read-modify-write engine sits in each lane beside its macros, with
+       room for two frames' corrections. Only error positions travel along the
+       strip, and every shared unit takes a frame every 8 cycles or less
+       (sections 5 and 6).
+     - Run test=workload with three flagged words in one macro on every lane,
+       ``frame_interval_cycles`` of 8.0 and no frame dropped (planned).
+   * - R2
+     - Two upsets in word 7 of a slot. With the tag in beat 0, the tag leaves
+       before word 7 is decoded, and a frame with a garbled word leaves
+       unflagged. A corrector that re-encodes a double-error word also turns it
+       into a clean codeword.
+     - Serious
+     - The tag moved to beat 3. Every double error found while the frame is
+       read sets its uncorrectable flag. The engine never writes back a
+       double-error word and flags the frame instead (sections 2.6 and 6).
+     - Run test=inject_sram with a two-bit upset in the last word and in a
+       flagged word, each delivered flagged and counted (planned). Port
+       pipeline model, which fails when the engine re-encodes without the
+       check (done).
+   * - R3
+     - ``hresetn`` through two-flop synchronizers lets an access in the first
+       cycle after release complete OKAY while the slave is still in reset, and
+       the write is lost. Copies that leave reset on different edges leave
+       every mismatch counter at 1 after an ordinary reset.
+     - Serious
+     - ``hresetn`` drives the AHB domain's reset trees directly and is timed as
+       an AHB input. Mismatch counting starts 4 cycles after the core reset is
+       released (sections 8 and 9).
+     - Run test=core_reset and run test=ahb_reset, each reset alone in traffic
+       with an access in the first cycle after it and every mismatch counter
+       at zero (planned).
+   * - R4
+     - The clock gates of tag entry 12 for copies A and B were placed 5.44 um
+       apart in free rows. One ion opens both, and two copies take entry 13's
+       tag and outvote copy C.
+     - Serious
+     - Clock gates, reset and crossing synchronizers and reset-tree buffers are
+       fenced into their copy's bands, and the separation script measures
+       every per-copy cell (sections 8 and 14.3).
+     - Copy-separation script on the placed database of run place-05, and
+       failing on its bad test case (done). Copy-separation script on both
+       routed databases (planned).
+   * - R5
+     - An idle Chien search or a disabled lane keeps an upset copy wrong, and
+       a count per cycle would run at 80,000 a millisecond. During a long
+       aggregator stall the tag entries are never rewritten, so a second upset
+       flips a vote.
+     - Serious
+     - Mismatch counters count rising edges, gated registers are loaded before
+       use, and one tag entry is rewritten from its own vote on every idle
+       write cycle (sections 4.3 and 8).
+     - Run test=inject_reset on a gated unit and on the tag store during a
+       long stall, with the counts as specified (planned).
+   * - R6
+     - Injection by one XOR per state bit costs 2,800 to 5,600 cells (7 to 14%
+       of the block) and puts a gate in every loop.
+     - Serious
+     - Injection resets one copy of one unit through a gate on its reset tree,
+       and inverts chosen bits of one lane's next SRAM write (section 11).
+     - Synthesis cell count by unit, section 13 (done).
+   * - R7
+     - The typical view limits the SRAM address and mask transitions to
+       0.04 ns, and ``buf_8`` and ``buf_16`` give 0.044 to 0.046 ns at ss.
+       Port 1 address bits 7 to 4 are on the south edge, and bits 3 to 1 and
+       ``csb1`` on the east side, so a readout in the north band cannot drive
+       them.
+     - Serious
+     - Port control for both ports sits in the south band, with strong drivers
+       at the pins. These pins are held to the constraints' transition limit
+       and listed with the reason in the sign-off configuration (section
+       14.2).
+     - Placed transition report of run place-05 (done). Sign-off electrical
+       check at ss on the routed database (planned).
+   * - R8
+     - Counting the macros, the 43% target gives a 5.2 mm2 core at 19%
+       standard-cell density, and revision B reaches about 44%, not 46%.
+       Counting logic alone gives a 3.55 x 0.89 mm strip, in which the eight
+       macros fit only rotated, 41 um apart.
+     - Serious
+     - No change of method. Utilization is the placer's and the sign-off
+       command's reading (cells, taps and macros over the core). Rotated
+       macros would put their met4 pins on their sides and were not taken. The
+       reading and revision B's expected figure are stated (section 14.1).
+     - Utilization script at the floorplan and after placement in run
+       place-05 (done). Utilization script on both routed databases
+       (planned).
+   * - R9
+     - The cell sums were misadded, and the Chien positions per cycle move
+       only about 3,000 cells over 34 to 64, so even 34 positions leave the
+       block about 16% over the planned 36,000 cells.
+     - Minor
+     - The sums were corrected. The first synthesis set the positions per
+       cycle and corrected the planned size (section 13).
+     - Synthesis cell count by unit, section 13 (done).
+   * - R10
+     - ``maj3_1`` alone takes about 0.86 ns at ss, against the 0.5 ns allowed
+       for each voter crossing.
+     - Minor
+     - The budget for a voter stage was raised to about 1 ns.
+     - Placed timing at ss in run place-05 (done). Sign-off timing on the
+       routed database (planned).
+
+The review found the following sound: the frame, codeword, SECDED, tag and
+beat widths, the SRAM address map and 256-cycle fill, the writer's port 0
+cadence, the half-cycle read against the macro's model, the Chien cycles over
+the whole range of positions, the locator loop, the band spacing, the pins per
+edge, the port budgets, the scrubber's cancel rule, the IR-drop budget and the
+eight scan chains.
+
+3 Findings of model checking
+============================
+
+Two Murphi models check the ordering between the lane writer, the
+read-modify-write engine, the scrubber and the readout on one lane's SRAM pair,
+at two slots of two words (``model/uld_messages.m`` and
+``model/uld_port_pipeline.m``, run by ``make model``). Both pass. Each finding
+below is a rule that the specification leaves open and that a model violates
+when the rule is taken out. The frame buffer RTL keeps all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - One lane holds a ready frame. The readout reads it and releases the
+       slot, and in the next cycle still sees the lane's ``head_ready`` high,
+       because the answer to its release has not come back through the
+       crossing registers. It takes the lane again and reads the next slot
+       before that frame is complete.
+     - Serious
+     - The readout leaves a lane alone while it reads the lane's frame and for
+       six cycles after the release. The loop from the release back to
+       ``head_ready`` has five registers, so two cycles are spare. A register
+       added on that loop must lengthen the hold-off.
+     - Port pipeline model, which fails with the hold-off one cycle shorter
+       than the loop (done). Run test=lanes with one lane enabled and back to
+       back clean and corrected frames (planned).
+   * - M2
+     - A stale word with a single error lies in a freed slot. The scrubber
+       reads it, and two cycles later the writer stores the new frame's word
+       there while the scrubber still decodes. If the watch for writes starts
+       only when the error is known, the write is missed and the write-back
+       restores the old word.
+     - Serious
+     - A port 0 write to the word at any edge after the scrubber's read cancels
+       the write-back. A write-back that loses port 0 is dropped and the word
+       is read again.
+     - Port pipeline model (done). Run test=inject_sram with ``SCRUB_EN`` set
+       at swept times, so that a scrubber read meets the writer (planned).
+   * - M3
+     - The engine sends the frame's done flag as it issues its last correction
+       write. The tag store offers the frame, and the write reaches the port
+       after the readout owns the slot.
+     - Serious
+     - The engine writes the tag only after its last write has been granted
+       on port 0.
+     - Message model (done). Run test=workload with three flagged words in one
+       macro (planned).
