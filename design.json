@@ -59,7 +59,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=lock",
+      "+test=stalls",
+      "+test=registers +hclk_ns=25.2",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=lanes",
+      "+test=inject_reset",
+      "+test=inject_sram"
     ]
   },
   "spec": "doc/specification.rst",
