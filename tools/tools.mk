@@ -50,3 +50,8 @@ cp tools/equivalence.yaml $(2)/job.yaml
 cd "$$(readlink -f $(2))"; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
   tail -8 run.log; test $$status -eq 0 || { echo "equivalence not proved: exit $$status"; exit 1; }
 endef
+
+# ---------------------------------------------------------------- netlist simulation
+# Four-state runs of a gate-level netlist with the kit's cell models. The
+# scan and reset checks fill in the argument file, top and plusargs.
+NETLIST_SIMULATION := $(SIMULATOR) sim -nospecify -f {files} --top {top} {plusargs}
