@@ -143,13 +143,13 @@ equivalence: $(PROOF_DIR)/passed
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_FILES := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json $(MODES:%=constraints/%.sdc)
-BENCH_FILES    = $(RTL_FILES) $(sort $(wildcard tb/*)) $(SIGNOFF_FILES)
+BENCH_FILES    = $(RTL_FILES) $(sort $(wildcard tb/*)) $(SIGNOFF_FILES) signoff/pending
 
 $(STAMPS)/bench: FORCE
 	$(call stamp,$(BENCH_FILES))
 
 $(BUILD)/bench.passed: $(STAMPS)/bench
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 	touch $@
 
 $(STAMPS)/early: $(PLACED_DEF) $(MACRO_LEF) FORCE
@@ -164,6 +164,47 @@ early: $(BUILD)/early.passed
 
 signoff: $(MACRO_LEF)
 	signoff run $(SIGNOFF)
+
+# ---------------------------------------------------------------- checks of the netlists
+# Shift through every scan chain, and a four-state reset run. They read the
+# netlists as they stand and never rebuild them. NETLIST is the routed one
+# when it exists. Icarus runs the same testbenches (ICARUS_SIMULATION), about
+# 75 times slower on the scan flush.
+NETLIST            ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(PLACED_NET))
+SCAN_WORK          := $(BUILD)/scan_check
+RESET_WORK         := $(BUILD)/reset_check
+SCAN_SIMULATION    ?= $(NETLIST_SIMULATION)
+RESET_SIMULATION   ?= $(NETLIST_SIMULATION)
+ICARUS_SIMULATION  := iverilog -g2012 -s {top} -o {work}/netlist.vvp -f {files} && vvp -n {work}/netlist.vvp {plusargs}
+
+.PHONY: scan-check reset-check netlist-check-cases
+scan-check:
+	python3 scripts/scan_check.py $(NETLIST) --report $(LAYOUT_DIR)/place.log \
+	  --work $(SCAN_WORK)/netlist --simulator '$(SCAN_SIMULATION)'
+
+reset-check:
+	python3 scripts/reset_check.py $(SYNTH_NETLIST) $(NETLIST) --work $(RESET_WORK) \
+	  --simulator '$(RESET_SIMULATION)'
+
+# Each check must fail on a broken copy of the netlist.
+netlist-check-cases:
+	python3 tests/break_scan_chain.py $(NETLIST) $(SCAN_WORK)/swapped.v --swap 0 2
+	python3 scripts/scan_check.py $(SCAN_WORK)/swapped.v --report $(LAYOUT_DIR)/place.log \
+	  --work $(SCAN_WORK)/swapped --simulator '$(SCAN_SIMULATION)' > $(SCAN_WORK)/swapped.log || true
+	tail -1 $(SCAN_WORK)/swapped.log
+	grep -q '^CHECK FAIL' $(SCAN_WORK)/swapped.log
+	grep -q '^scan check: chain 0 [0-9]* wrong' $(SCAN_WORK)/swapped.log
+	python3 tests/break_scan_chain.py $(NETLIST) $(SCAN_WORK)/cut.v --cut 5
+	python3 scripts/scan_check.py $(SCAN_WORK)/cut.v --report $(LAYOUT_DIR)/place.log \
+	  --work $(SCAN_WORK)/cut --simulator '$(SCAN_SIMULATION)' > $(SCAN_WORK)/cut.log || true
+	tail -1 $(SCAN_WORK)/cut.log
+	grep -q '^CHECK FAIL' $(SCAN_WORK)/cut.log
+	grep -q '^scan check: chain 5 .* [1-9][0-9]* unknown' $(SCAN_WORK)/cut.log
+	python3 tests/break_reset.py $(SYNTH_NETLIST) $(RESET_WORK)/unreset.v
+	python3 scripts/reset_check.py $(RESET_WORK)/unreset.v --work $(RESET_WORK)/unreset \
+	  --simulator '$(RESET_SIMULATION)' > $(RESET_WORK)/unreset.log || true
+	tail -1 $(RESET_WORK)/unreset.log
+	grep -q '^CHECK FAIL reset: .*agg_valid' $(RESET_WORK)/unreset.log
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci ci-bench ci-flow
