@@ -210,7 +210,7 @@ netlist-check-cases:
 .PHONY: ci ci-bench ci-flow
 ci-bench: $(BUILD)/bench.passed
 
-ci-flow: placed-checks layout-checks check-cases
+ci-flow: placed-checks layout-checks check-cases scan-check reset-check netlist-check-cases
 
 # The proof and the early sign-off read the same placed layout and run side by side.
 ci: ci-bench ci-flow
