@@ -86,6 +86,14 @@ set place_density       [setting PLACE_DENSITY 0.70]
 set setup_margin        0.0
 set scan_chains         8
 
+# ---------------------------------------------------------------- timing repair
+# Sign-off reads hold on extracted wires at three corners, and the estimates
+# of placement miss some of the tree's skew. Hold is repaired with this much
+# in hand at every corner, from the clock tree on.
+set hold_margin         0.10
+set slew_margin         20
+set rc_rules_file       $platform_dir/rcx_patterns.rules
+
 # ---------------------------------------------------------------- views
 proc read_views {} {
   foreach lef $::lef_files { read_lef $lef }
@@ -98,4 +106,67 @@ proc find_site {name} {
     if {$site ne "NULL"} { return $site }
   }
   error "no site $name in the LEF"
+}
+
+# ---------------------------------------------------------------- hooks
+# A step that the router runs with options or commands of its own stands in
+# a hook of that name; without one the step runs the plain commands.
+set hooks_dir [setting HOOKS_DIR $project_dir/tools/hooks]
+
+proc hook {name} {
+  set file [file join $::hooks_dir $name.tcl]
+  if {![file exists $file]} { return 0 }
+  uplevel #0 [list source $file]
+  return 1
+}
+
+# ---------------------------------------------------------------- corners and modes
+# From the clock tree on, every stage times both modes at all three corners.
+# The SRAM's typical view stands in at each corner, with the SDC's derates.
+set corner_names    {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set shift_sdc_file  [setting SHIFT_SDC $project_dir/constraints/shift.sdc]
+set mode_sdc_files  [list func $sdc_file shift $shift_sdc_file]
+
+proc read_corner_views {} {
+  foreach lef $::lef_files { read_lef $lef }
+  read_liberty $::views_dir/${::sram_master}_TT_1p8V_25C.lib
+  foreach corner $::corner_names {
+    read_liberty $::kit_lib_dir/sky130_fd_sc_hd__$corner.lib
+  }
+}
+
+proc read_modes {} {
+  foreach {mode file} $::mode_sdc_files {
+    read_sdc -mode $mode $file
+  }
+  foreach {mode file} $::mode_sdc_files {
+    foreach corner $::corner_names {
+      define_scene ${mode}_$corner -mode $mode -liberty [list \
+        $::kit_lib_dir/sky130_fd_sc_hd__$corner.lib \
+        $::views_dir/${::sram_master}_TT_1p8V_25C.lib]
+    }
+  }
+}
+
+# Constraints are read again once the tree stands, so that port budgets
+# count from its mean arrival.
+proc reread_modes {} {
+  foreach {mode file} $::mode_sdc_files {
+    read_sdc -mode $mode $file
+  }
+}
+
+# ---------------------------------------------------------------- held ports
+# scan_en and scan_mode are held by case analysis in both modes, and the
+# timer then gives the nets behind them no slew. Sign-off limits those slews
+# all the same, so electrical repair and its report run with the two ports
+# free, and the constraints are read again after them.
+set held_ports {scan_en scan_mode}
+
+proc free_held_ports {} {
+  foreach {mode file} $::mode_sdc_files {
+    set_mode $mode
+    unset_case_analysis [get_ports $::held_ports]
+  }
+  set_mode [lindex $::mode_sdc_files 0]
 }

@@ -41,3 +41,68 @@ check-cases: $(LAYOUT_DIR)/placed.def
 .PHONY: freeze-outline
 freeze-outline: $(LAYOUT_DIR)/floorplan.def
 	cp $(LAYOUT_DIR)/outline.tcl flow/outline.tcl
+
+# ---------------------------------------------------------------- clock tree and routing
+# Each stage starts from the database of the one before and writes its own
+# database and DEF, so it can be run again alone.
+LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl scripts/clock_report.tcl scripts/def_to_gds.py
+CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/shift.sdc $(wildcard tools/hooks/*)
+ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/shift.sdc $(wildcard tools/hooks/*)
+CTS_DEF     := $(LAYOUT_DIR)/cts.def
+FINAL_DEF   := $(LAYOUT_DIR)/final.def
+FINAL_GDS   := $(LAYOUT_DIR)/final.gds
+ROUTED_IMAGE := doc/layout_routed.png
+
+$(STAMPS)/cts: $(LAYOUT_DIR)/placed.def FORCE
+	$(call stamp,$(LAYOUT_DIR)/placed.def $(CTS_FILES))
+
+$(CTS_DEF) $(LAYOUT_DIR)/cts.odb &: $(STAMPS)/cts
+	$(call run-router,flow/cts.tcl,$(LAYOUT_DIR)/cts.log)
+
+$(STAMPS)/route: $(CTS_DEF) FORCE
+	$(call stamp,$(CTS_DEF) $(ROUTE_FILES))
+
+$(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/route
+	$(call run-router,flow/route.tcl,$(LAYOUT_DIR)/route.log)
+
+.PHONY: cts route
+cts: $(CTS_DEF)
+route: $(FINAL_DEF)
+
+# ---------------------------------------------------------------- GDS
+# The routed DEF takes the kit's cell layouts and the SRAM's in KLayout.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS      := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS     := $(KIT)/sky130_sram_macros/gds/$(MACRO).gds
+
+$(STAMPS)/gds: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(MACRO_LEF) scripts/def_to_gds.py)
+
+$(FINAL_GDS): $(STAMPS)/gds
+	$(LAYOUT_PYTHON) scripts/def_to_gds.py $(FINAL_DEF) $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(MACRO_LEF) --gds $(CELL_GDS) --gds $(MACRO_GDS)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# ---------------------------------------------------------------- routed reports and checks
+.PHONY: clock-report routed-picture routed-checks slack-signoff
+clock-report: $(FINAL_DEF)
+	CLOCK_REPORT_STAGE=final $(call run-router,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report.log)
+	grep '^clock report\|^port tree' $(LAYOUT_DIR)/clock_report.log
+
+routed-picture: $(FINAL_DEF)
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(ROUTED_IMAGE) IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1
+	test -s $(ROUTED_IMAGE)
+
+routed-checks: $(FINAL_DEF)
+	python3 scripts/check_separation.py $(FINAL_DEF) $(LAYOUT_VIEWS) \
+	  --report $(LAYOUT_DIR)/separation_routed.rpt
+	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(FINAL_DEF)
+
+# Slack and electrical checks alone, in a folder of their own, between layouts.
+slack-signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff-slack

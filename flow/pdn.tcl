@@ -49,7 +49,14 @@ foreach inst [$block getInsts] {
 }
 set srams [lsort -integer -index 0 $srams]
 
+# The SRAM's met3 obstruction beside the windows is wide metal, which wants
+# 0.4 um of spacing where the windows leave 0.3. Each bar is narrowed by the
+# difference from just outside the macro to its end on the ring.
+set bar_inset [expr {round(0.1 * $dbu)}]
+set bar_reach [expr {round(0.4 * $dbu)}]
+
 set bars {}
+set bar_ends {}
 set count [llength $srams]
 for {set i 0} {$i < $count} {incr i} {
   set inst [lindex $srams $i 1]
@@ -58,10 +65,10 @@ for {set i 0} {$i < $count} {incr i} {
   set west_limit [$core xMin]
   set east_limit [$core xMax]
   if {$i > 0} {
-    set west_limit [[[lindex $srams [expr {$i - 1}] 1] getBBox] xMax]
+    set west_limit [expr {[[[lindex $srams [expr {$i - 1}] 1] getBBox] xMax] + $bar_reach}]
   }
   if {$i < $count - 1} {
-    set east_limit [[[lindex $srams [expr {$i + 1}] 1] getBBox] xMin]
+    set east_limit [expr {[[[lindex $srams [expr {$i + 1}] 1] getBBox] xMin] - $bar_reach}]
   }
   foreach mterm [[$inst getMaster] getMTerms] {
     set sig [$mterm getSigType]
@@ -73,8 +80,14 @@ for {set i 0} {$i < $count} {incr i} {
         set y0 [expr {$origin_y + [$box yMin]}]
         set y1 [expr {$origin_y + [$box yMax]}]
         set depth [expr {[$box dy]}]
-        lappend bars [list $net $west_limit $y0 [expr {$origin_x + [$box xMin] + $depth}] $y1]
-        lappend bars [list $net [expr {$origin_x + [$box xMax] - $depth}] $y0 $east_limit $y1]
+        set west_edge $origin_x
+        set east_edge [[$inst getBBox] xMax]
+        lappend bars [list $net $west_limit $y0 [expr {$west_edge - $bar_reach}] $y1]
+        lappend bar_ends [list $net [expr {$west_edge - $bar_reach}] [expr {$y0 + $bar_inset}] \
+          [expr {$origin_x + [$box xMin] + $depth - $bar_inset}] [expr {$y1 - $bar_inset}]]
+        lappend bars [list $net [expr {$east_edge + $bar_reach}] $y0 $east_limit $y1]
+        lappend bar_ends [list $net [expr {$origin_x + [$box xMax] - $depth + $bar_inset}] [expr {$y0 + $bar_inset}] \
+          [expr {$east_edge + $bar_reach}] [expr {$y1 - $bar_inset}]]
       }
     }
   }
@@ -85,6 +98,22 @@ set met4 [$tech findLayer met4]
 set via3 [$tech findVia M3M4_PR]
 set cut_pitch [expr {round(0.4 * $dbu)}]
 set cut_margin [expr {round(0.19 * $dbu)}]
+
+# pdngen stacks vias from every rail to the straps above it, on each row
+# edge. Bar cuts keep a cut's width and spacing from those stacks' cuts.
+set rail_edges {}
+foreach row [$block getRows] {
+  lappend rail_edges [[$row getBBox] yMin] [[$row getBBox] yMax]
+}
+set rail_edges [lsort -unique -integer $rail_edges]
+set rail_keepout [expr {round(0.4 * $dbu)}]
+
+proc clear_of_rails {y} {
+  foreach edge $::rail_edges {
+    if {abs($y - $edge) < $::rail_keepout} { return 0 }
+  }
+  return 1
+}
 
 proc cut_positions {low high pitch margin} {
   set span [expr {$high - $low - 2 * $margin}]
@@ -114,12 +143,17 @@ foreach bar $bars {
       if {$a >= $b || $c >= $d} { continue }
       foreach x [cut_positions $a $b $cut_pitch $cut_margin] {
         foreach y [cut_positions $c $d $cut_pitch $cut_margin] {
+          if {![clear_of_rails $y]} { continue }
           odb::dbSBox_create $wire $via3 $x $y STRIPE
           incr via_count
         }
       }
     }
   }
+}
+foreach end $bar_ends {
+  lassign $end net x0 y0 x1 y1
+  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $met3 $x0 $y0 $x1 $y1 STRIPE
 }
 puts "pdn: $bar_count SRAM ring bars, $via_count via3 cuts to the straps"
 

@@ -5,10 +5,9 @@ Layout runs
 -------
 
 Each run below is kept in a record of its own. The table gives the stage
-that each run reached and its figures at that stage. Slack is at
-ss_100C_1v60 with ideal clocks, and overflow counts global routing cell edges
-over their adjusted capacity. No run was routed in detail, so no DRC count
-exists yet.
+that each run reached and its figures at that stage. Up to place-05, slack is
+at ss_100C_1v60 with ideal clocks, and overflow counts global routing cell
+edges over their adjusted capacity.
 
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 Run               Stage reached  WNS (ns)   TNS    Hold (ns)  Overflow                    DRC    Area (utilization)
@@ -22,7 +21,22 @@ place-03, 0.85    placed         +0.610     0      -0.225     3,437             
 place-04, none    placed         +1.461     0      -0.235     1,841                       n/a    2,827,642 um2 (45 %)
 place-04, rx      placed         +1.736     0      +0.209     12,024                      n/a    2,855,248 um2 (46 %)
 place-05          placed         +0.686     0      +0.049     1,677                       n/a    2,835,243 um2 (45 %)
+cts-01            clock tree     +0.495     0      -3.480     n/a                         n/a    stopped in repair
+cts-02            clock tree     +0.718     0      +0.101     n/a                         n/a    2,885,391 um2 (46 %)
+route-01          routed         +0.239     0      +0.075     5,894 (none on raw)         1,100  2,926,734 um2 (47 %)
+route-02          global route   -0.095     -0.33  +0.102     7,317 (none on raw)         n/a    2,932,555 um2 (47 %)
+route-03          routed         +0.132     0      +0.089     7,317 (none on raw)         0      2,932,909 um2 (47 %)
+route-04          global route   -0.399     -11.6  +0.101     8,201 (none on raw)         n/a    2,906,248 um2 (47 %)
+route-05          routed         +0.325     0      +0.079     9,447 (none on raw)         0      2,926,067 um2 (47 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
-that of 72,497 cells.
+that of 72,497 cells, and the runs from cts-01 on that of 71,840 cells.
+
+From cts-01 on, slack is the worst over the func and shift modes at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with propagated clocks: on
+placement estimates for the clock tree runs, on global routes for route-02
+and route-04, and on extracted wires for the routed layouts. Overflow there
+counts the edges over the adjusted capacity after repair on the global
+routes, and DRC counts the router's markers. The record of cts-01 also
+covers cts-02, the tree that route-01 was built on.
