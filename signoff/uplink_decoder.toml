@@ -3,6 +3,9 @@
 include = "signoff/uplink_decoder.limits.toml"
 design  = "design.json"
 
+# About 100,000 placed cells with eight SRAMs: every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/synth/uplink_decoder.v"
 def   = "build/layout/final.def"
