@@ -486,9 +486,9 @@ figures are given below.
 ================== =================================
 Item               Value (run place-06)
 ================== =================================
-Die                5047.58 x 1263.04 um (ratio 3.996)
-Core               (10.12, 13.6) to (5037.46, 1256.64)
-Rows               457
+Die                5043.44 x 1260.32 um (ratio 4.002)
+Core               (10.12, 13.6) to (5033.32, 1253.92)
+Rows               456
 Utilization        42.98% floorplan, 45.46% placed
 ================== =================================
 
@@ -499,7 +499,7 @@ The outline is frozen at RTL freeze and revision B reuses it.
 
 The eight SRAMs stand unrotated in one row across the middle of the strip, in
 lane order from west to east (even macro, then odd macro). The spare width is
-shared equally, which gives 132 um channels. The row's lower edge is at
+shared equally, which gives channels of about 131.7 um. The row's lower edge is at
 y = 445.725 um, so the top edge lies 1.425 um above a 6.9 um routing grid line.
 Port 0, the port 1 address bits 7 to 4 and the supplies' south rings face
 south, and port 1's data and clock face north. Each macro has a 10 um halo at

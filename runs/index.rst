@@ -21,6 +21,7 @@ place-03, 0.85    placed         +0.610     0      -0.225     3,437             
 place-04, none    placed         +1.461     0      -0.235     1,841                       n/a    2,827,642 um2 (45 %)
 place-04, rx      placed         +1.736     0      +0.209     12,024                      n/a    2,855,248 um2 (46 %)
 place-05          placed         +0.686     0      +0.049     1,677                       n/a    2,835,243 um2 (45 %)
+place-06          placed         +1.027     0      -0.159     not recorded                n/a    2,832,390 um2 (45 %)
 cts-01            clock tree     +0.495     0      -3.480     n/a                         n/a    stopped in repair
 cts-02            clock tree     +0.718     0      +0.101     n/a                         n/a    2,885,391 um2 (46 %)
 route-01          routed         +0.239     0      +0.075     5,894 (none on raw)         1,100  2,926,734 um2 (47 %)
@@ -31,7 +32,8 @@ route-05          routed         +0.325     0      +0.079     9,447 (none on raw
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
-that of 72,497 cells, and the runs from cts-01 on that of 71,840 cells.
+that of 72,497 cells, and place-06 and the runs from cts-01 on that of
+71,840 cells.
 
 From cts-01 on, slack is the worst over the func and shift modes at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with propagated clocks: on

@@ -26,7 +26,7 @@ otherwise. The block is not signed off.
 | Frame interval, four full lanes | <= 8.0 cycles | see the testbench row below | run test=workload |
 | Size | about 36,000 cells planned | 71,840 cells synthesized (plan corrected, specification section 13) | synthesis, run place-06 |
 | Utilization | 43% | 42.98% at floorplan, 45.46% placed | run place-06 |
-| Die aspect ratio | 3.96 to 4.04 | 3.996 (5047.58 x 1263.04 um) | run place-06 |
+| Die aspect ratio | 3.96 to 4.04 | 4.002 (5043.44 x 1260.32 um) | run place-06 |
 | SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | run place-06 |
 | Copy separation | >= 10 um | 10.88 um, placed | copy-separation check, run place-06 |
 | Static IR drop per rail | <= 3% | not yet run | needs routing |
