@@ -84,3 +84,8 @@ reason = "Scan flops and chains are put in after synthesis. The RTL leaves scan_
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from the clk registers to the hclk registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[0] only tells a sequential transfer from a non-sequential one, and the register slave handles both alike"
