@@ -55,6 +55,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "cts: $added inputs got a buffer"
 
+# The voters of agg_data drive their ports and the readback logic at once,
+# and repair splits only some of them (route-05). Each output whose driver
+# is no buffer or inverter gets a buffer at its pin, and every port driver
+# stays under dont_touch so that later repairs cannot take it out.
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} { continue }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq $tie_master} { continue }
+    if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp)_[0-9]+$} $master]} {
+      $driver setDoNotTouch 1
+    } else {
+      set_dont_touch [insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net]
+      incr added
+    }
+    break
+  }
+}
+puts "cts: $added outputs got a buffer"
+
 # ---------------------------------------------------------------- clock trees
 # Both trees start at their ports. The nets get no wider rule, to keep tracks
 # for the signals. The hook adds the skew and slew bounds and keeps the

@@ -42,13 +42,15 @@ check-cases: $(LAYOUT_DIR)/placed.def
 freeze-outline: $(LAYOUT_DIR)/floorplan.def
 	cp $(LAYOUT_DIR)/outline.tcl flow/outline.tcl
 
-# ---------------------------------------------------------------- clock tree and routing
+# ---------------------------------------------------------------- clock tree, routing and ECO
 # Each stage starts from the database of the one before and writes its own
 # database and DEF, so it can be run again alone.
-LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl scripts/clock_report.tcl scripts/def_to_gds.py
+LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py
 CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/shift.sdc $(wildcard tools/hooks/*)
 ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/shift.sdc $(wildcard tools/hooks/*)
+ECO_FILES   := flow/eco.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/shift.sdc $(wildcard tools/hooks/*)
 CTS_DEF     := $(LAYOUT_DIR)/cts.def
+ROUTED_DEF  := $(LAYOUT_DIR)/routed.def
 FINAL_DEF   := $(LAYOUT_DIR)/final.def
 FINAL_GDS   := $(LAYOUT_DIR)/final.gds
 ROUTED_IMAGE := doc/layout_routed.png
@@ -62,12 +64,20 @@ $(CTS_DEF) $(LAYOUT_DIR)/cts.odb &: $(STAMPS)/cts
 $(STAMPS)/route: $(CTS_DEF) FORCE
 	$(call stamp,$(CTS_DEF) $(ROUTE_FILES))
 
-$(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/route
+$(ROUTED_DEF) $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.v $(LAYOUT_DIR)/routed.spef &: $(STAMPS)/route
 	$(call run-router,flow/route.tcl,$(LAYOUT_DIR)/route.log)
 
-.PHONY: cts route
+# The ECO stage edits the routed database and routes only the nets it touched.
+$(STAMPS)/eco: $(ROUTED_DEF) FORCE
+	$(call stamp,$(ROUTED_DEF) $(ECO_FILES))
+
+$(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/eco
+	$(call run-router,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+
+.PHONY: cts route eco
 cts: $(CTS_DEF)
-route: $(FINAL_DEF)
+route: $(ROUTED_DEF)
+eco: $(FINAL_DEF)
 
 # ---------------------------------------------------------------- GDS
 # The routed DEF takes the kit's cell layouts and the SRAM's in KLayout.

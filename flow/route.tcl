@@ -120,10 +120,10 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- save
 # The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db  $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+# router's patches. The ECO stage starts from them and writes the final views.
+write_db  $results_dir/routed.odb
+write_def $results_dir/routed.def
+write_verilog $results_dir/routed.v
 
 # ---------------------------------------------------------------- reports
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -136,9 +136,9 @@ foreach net [[ord::get_db_block] getNets] {
 puts [format "route: signal wire length %.0f um" [expr {double($wire_length) / $dbu}]]
 
 extract_parasitics -ext_model_file $rc_rules_file
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-report_stage_timing final
-report_clock_insertion $reports_dir/final_clocks.rpt
+write_spef $results_dir/routed.spef
+read_spef $results_dir/routed.spef
+report_stage_timing routed
+report_clock_insertion $reports_dir/routed_clocks.rpt
 free_held_ports
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/final_held_ports.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/routed_held_ports.rpt

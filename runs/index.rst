@@ -29,6 +29,7 @@ route-02          global route   -0.095     -0.33  +0.102     7,317 (none on raw
 route-03          routed         +0.132     0      +0.089     7,317 (none on raw)         0      2,932,909 um2 (47 %)
 route-04          global route   -0.399     -11.6  +0.101     8,201 (none on raw)         n/a    2,906,248 um2 (47 %)
 route-05          routed         +0.325     0      +0.079     9,447 (none on raw)         0      2,926,067 um2 (47 %)
+eco-01            routed, ECO    +0.325     0      +0.077     n/a                         0      2,926,195 um2 (47 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -42,3 +43,6 @@ and route-04, and on extracted wires for the routed layouts. Overflow there
 counts the edges over the adjusted capacity after repair on the global
 routes, and DRC counts the router's markers. The record of cts-01 also
 covers cts-02, the tree that route-01 was built on.
+
+eco-01 added buffers at 17 output ports of the routed layout of route-05
+and routed only the nets that it touched, so it has no overflow figure.
