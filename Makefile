@@ -162,8 +162,11 @@ $(BUILD)/early.passed: $(STAMPS)/early
 .PHONY: early signoff
 early: $(BUILD)/early.passed
 
-signoff: $(MACRO_LEF)
+# Every stage from a clean checkout to the GDS, ECO included, then the
+# sign-off command and the project's own checks of the final layout.
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF)
+	$(MAKE) --no-print-directory layout-checks routed-checks clock-report scan-check reset-check
 
 # ---------------------------------------------------------------- checks of the netlists
 # Shift through every scan chain, and a four-state reset run. They read the
