@@ -105,6 +105,22 @@ foreach letter $copies {
   }
 }
 
+# Every chain must end on a core-clock register, since scan_out is timed on
+# clk in functional mode. A trailing run on another clock changes places with
+# the core-clock run ahead of it, and a chain is only cut after a clk register.
+set tail_start [llength $order]
+while {$tail_start > 0 && [lindex [dict get $units [lindex $order [expr {$tail_start - 1}]]] 1] ne "clk"} {
+  incr tail_start -1
+}
+if {$tail_start > 0 && $tail_start < [llength $order]} {
+  set run_start $tail_start
+  while {$run_start > 0 && [lindex [dict get $units [lindex $order [expr {$run_start - 1}]]] 1] eq "clk"} {
+    incr run_start -1
+  }
+  set order [concat [lrange $order 0 [expr {$run_start - 1}]] \
+    [lrange $order $tail_start end] [lrange $order $run_start [expr {$tail_start - 1}]]]
+}
+
 # ---------------------------------------------------------------- chains
 set flop_count [expr {[dict size $units] + $paired}]
 set target [expr {double($flop_count) / $scan_chains}]
@@ -173,7 +189,7 @@ foreach inst $order {
   set members [list $inst]
   if {[llength $info] > 4} { lappend members [lindex $info 4] }
 
-  if {$previous ne "" && $chain < $scan_chains - 1 && $counted >= ($chain + 1) * $target} {
+  if {$previous ne "" && $previous_root eq "clk" && $chain < $scan_chains - 1 && $counted >= ($chain + 1) * $target} {
     attach_scan_out $chain $previous
     lappend chain_lengths $length
     incr chain
