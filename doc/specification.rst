@@ -492,7 +492,9 @@ Rows               456
 Utilization        42.98% floorplan, 45.46% placed
 ================== =================================
 
-The outline is frozen at RTL freeze and revision B reuses it.
+The RTL is frozen at commit ``18c01d6``, and the outline above is frozen
+with it in the floorplan settings. Revision B reuses it. A later change to
+the RTL needs a reason from a report, a review or a failing test.
 
 14.2 Macros
 -----------

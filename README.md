@@ -11,32 +11,52 @@ outside the SRAMs is triplicated and voted, and the three copies of every
 voted flop stand at least 10 um apart. Configuration, status and the error
 counters sit behind AHB-Lite on a 40 MHz clock of their own.
 
-![Placed layout, run place-06](doc/layout_placed.png)
+![Routed layout, run eco-01](doc/layout_routed.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest result.
-Figures come from commit `18c01d6` (run place-06) unless the row says
-otherwise. The block is not signed off.
+Layout figures come from run route-05 and its ECO eco-01 (commits `1a4e1b3`
+and `cc48247`), and the sign-off figures from the full sign-off run
+signoff-01 on route-05 (commit `71bd3c1`). The block is not signed off.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, setup | 12.5 ns, 0.35 ns uncertainty, 5% OCV | +1.027 ns worst slack, ideal clocks | placement, run place-06 |
-| Setup and hold at ss, tt, ff with parasitics | slack >= 0 | not yet run | needs clock tree and routing |
-| Frame interval, four full lanes | <= 8.0 cycles | see the testbench row below | run test=workload |
+| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV | +0.446 ns | sign-off slack, signoff-01 and eco-01 |
+| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.073 ns | sign-off slack, signoff-01 and eco-01 |
+| Frame interval, four full lanes | <= 8.0 cycles | 8.0, no frame dropped | run test=workload, signoff-01 |
 | Size | about 36,000 cells planned | 71,840 cells synthesized (plan corrected, specification section 13) | synthesis, run place-06 |
-| Utilization | 43% | 42.98% at floorplan, 45.46% placed | run place-06 |
+| Utilization | 43% | 42.98% at floorplan, 46.96% routed | place-06, route-05 |
 | Die aspect ratio | 3.96 to 4.04 | 4.002 (5043.44 x 1260.32 um) | run place-06 |
 | SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | run place-06 |
-| Copy separation | >= 10 um | 10.88 um, placed | copy-separation check, run place-06 |
-| Static IR drop per rail | <= 3% | not yet run | needs routing |
-| Routing layers | met1 to met4, grid on met4 | placed design checked | floorplan check, run place-06 |
+| Copy separation | >= 10 um | 10.88 um on the routed layout, 7,822 triples | copy-separation check, eco-01 |
+| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.47% VDD, 0.47% VSS (estimate, typical SRAM view) | sign-off ir, signoff-01 |
+| Router DRC markers, antennas | 0 | 0 and 0 | route-05, eco-01 |
+| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-01 |
 
 ## Status
 
-Revision A is placed at full size and meets the placement timing bar. Clock
-trees, routing, GDS and the full sign-off are not yet done, so the block is
-not signed off. Open items stand in `signoff/pending`.
+Revision A is routed at full size and has had one full sign-off run
+(signoff-01, on route-05 before its ECO; record in `runs/signoff-01.rst`).
+These items failed there and are mended since, without a new full run:
+
+| Check | Failure | Mend |
+|---|---|---|
+| electrical | 17 `agg_data` outputs had no buffer | ECO eco-01; slack and electrical pass 19 of 19 on it |
+| structure | `htrans[0]` unread | listed as unread by design in the sign-off configuration |
+| rtl | `hresetn` declared a synchronous reset | declared asynchronous in `design.json` |
+| crossings | scan chain 7 ended on an `hclk` register | stitching changed; not yet laid out and routed |
+
+The mutant check is open (`signoff/pending`). The block is therefore not
+signed off. IR-drop and timing figures that involve the SRAMs rest on the
+macro's typical view alone and are estimates. The level is flat, so flat
+timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit `18c01d6`, with the outline of run place-06
+(specification section 14.1). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Layout of the repository
 
