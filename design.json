@@ -68,7 +68,8 @@
       "+test=ahb_reset",
       "+test=lanes",
       "+test=inject_reset",
-      "+test=inject_sram"
+      "+test=inject_sram",
+      "+test=corrections"
     ]
   },
   "spec": "doc/specification.rst",

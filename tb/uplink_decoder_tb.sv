@@ -1240,6 +1240,61 @@ module uplink_decoder_tb;
   endtask
 
   // ==========================================================================
+  // Run: corrections by bit and engine queue
+  // ==========================================================================
+  // Three errors in distinct words. Over indices 0 to 25, every data bit
+  // takes each of the three places of a correction message, which the
+  // decoder fills from the lowest degree up.
+  function automatic degree_list_t bit_sweep(int index);
+    degree_list_t degrees;
+    int           words [3];
+    words = '{(index + 5) % 8, (index + 3) % 8, index % 8};
+    words.rsort();
+    for (int k = 0; k < 3; k++)
+      degrees.push_back(PARITY_BITS + DATA_BITS * (WORDS - 1 - words[k]) + (index + 9 * k) % DATA_BITS);
+    return degrees;
+  endfunction
+
+  // Errors on neighbouring bits of one word. A message then flags one word
+  // up to three times, and every bit below 25 leads its word once.
+  function automatic degree_list_t word_sweep(int index, int word);
+    degree_list_t degrees;
+    int           low;
+    low = PARITY_BITS + DATA_BITS * (WORDS - 1 - word);
+    for (int k = 0; k < 3; k++)
+      if (index + k < DATA_BITS) degrees.push_back(low + index + k);
+    return degrees;
+  endfunction
+
+  task automatic run_corrections();
+    degree_list_t none;
+    int           offset;
+
+    // aligned lanes, each sweeping the bits from its own start
+    offset = random.below(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_idle(lane, offset);
+      push_clean(lane, 2);
+      for (int k = 0; k < DATA_BITS; k++) push_frame(lane, bit_sweep(k + 7 * lane));
+      for (int k = 0; k < DATA_BITS - 1; k++) push_frame(lane, word_sweep(k, (k + 3 * lane) % WORDS));
+    end
+
+    // Two messages in one engine. A lone frame with errors on lane k makes
+    // k the last lane of the next round, so its message for the frame that
+    // all lanes flag waits three decoder slots. Its next frame follows one
+    // slot later, while the engine still works on the first.
+    for (int k = 0; k < LANES; k++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_frame(lane, (lane == k) ? word_errors(random.below(8), -1, -1) : none);
+        push_frame(lane, word_errors(0, 3, 6));
+        push_frame(lane, (lane == k) ? word_errors(1, 4, 7) : none);
+        push_clean(lane, 1);
+      end
+    wait_lanes_idle();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: lock and loss of lock
   // ==========================================================================
   task automatic wait_lanes_idle();
@@ -1322,6 +1377,27 @@ module uplink_decoder_tb;
     wait_lanes_idle();
     wait_cycles(32 * 6);
     check_lane_locked(predicted_locked());
+
+    // settings of 8 and more: eleven headers to lock, nine misses to lose it
+    write_lock_cfg(32'h0000_090B);
+    expect_read(ADDRESS_LOCK_CFG, 32'h0000_090B, LOCK_CFG_MASK, "LOCK_CFG");
+    check_lane_locked(4'h0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_idle(lane, random.below(FRAME_BITS));
+      push_clean(lane, 13);
+      for (int k = 0; k < 8; k++) push_frame(lane, none, random.below(16));
+      push_clean(lane, 2);
+      if (lane % 2 == 0) begin
+        for (int k = 0; k < 9; k++) push_frame(lane, none, random.below(16));
+        push_clean(lane, 10);
+      end else begin
+        push_clean(lane, 19);
+      end
+    end
+    wait_lanes_idle();
+    check_lane_locked(4'hA);
+    wait_cycles(32 * 12);
+    check_lane_locked(4'h0);
     finish_run();
   endtask
 
@@ -1744,7 +1820,35 @@ module uplink_decoder_tb;
     inject_reset(30, 1);
     inject_reset(2, 3);
     wait_cycles(100);
+    drain();
+    check_mismatch_counters();
+    fill_upsets();
     finish_run();
+  endtask
+
+  // During the initial fill every scrubber register but the enable holds its
+  // reset value, so an upset copy disagrees in the enable alone. Copies A and
+  // C are hit, one for each side of the voter's mismatch flag.
+  localparam int UNIT_SCRUBBER = 12;
+
+  task automatic fill_upsets();
+    logic [31:0] value;
+    bit          error;
+    assert_core_reset();
+    wait_cycles(10);
+    release_core();
+    do ahb_transfer(1'b0, ADDRESS_STATUS, 32'd0, 3'd2, value, error);
+    while (error);
+    for (int copy = 2; copy >= 0; copy -= 2)
+      for (int lane = 0; lane < LANES; lane++) begin
+        inject_reset(UNIT_SCRUBBER + lane, copy);
+        expected_mismatch[UNIT_SCRUBBER + lane]++;
+      end
+    reg_read(ADDRESS_STATUS, value);
+    note($sformatf("scrubber upsets fired by cycle %0d of the fill", cycle - release_cycle));
+    if (value[7:4] !== 4'h0) fail("bench timing: the initial fill ended before the scrubber upsets");
+    wait_buffer_ready(1'b0);
+    check_mismatch_counters();
   endtask
 
   // ==========================================================================
@@ -1764,12 +1868,13 @@ module uplink_decoder_tb;
   // Arms an upset in an idle gap of a locked lane, so it lands in word 0 of
   // the next frame. A frame that a stall holds is checked by the caller.
   task automatic gap_injection(input int lane, input int bit0, input int bit1, input bit two_bits,
-                               input degree_list_t degrees, input bit held = 1'b0);
+                               input degree_list_t degrees, input bit held = 1'b0,
+                               input int lead = 3, input int trail = 2);
     logic [31:0] command;
     int          target;
 
     // the gap keeps the header phase, so the lane stays locked across it
-    push_clean(lane, 3);
+    push_clean(lane, lead);
     while (content_remaining(lane) > FRAME_BITS) wait_cycles(1);
     push_idle(lane, FRAME_BITS * 6);
     while (content_remaining(lane) > FRAME_BITS * 6 - 8 * 24) wait_cycles(1);
@@ -1784,7 +1889,7 @@ module uplink_decoder_tb;
     expect_read(ADDRESS_INJECT_SRAM, command, 32'h8000_1FFF, "INJECT_SRAM while armed");
     if (content_remaining(lane) < 8 * 16) fail("bench timing: idle gap ended before the upset was armed");
     push_frame(lane, degrees);
-    push_clean(lane, 2);
+    push_clean(lane, trail);
     while (content_remaining(lane) > 0) wait_cycles(1);
     wait_cycles(100);
     expect_read(ADDRESS_INJECT_SRAM, command & ~SRAM_ARM, 32'h8000_1FFF, "INJECT_SRAM after the write");
@@ -1795,6 +1900,103 @@ module uplink_decoder_tb;
     if (sram_pending[lane] || sram_hit_serial[lane] != target || sram_hit_word[lane] != 0)
       fail($sformatf("lane %0d double upset seen in word %0d of frame %0d, expected word 0 of frame %0d",
                      lane, sram_hit_word[lane], sram_hit_serial[lane], target));
+  endtask
+
+  // Held upsets on every lane: a double in one frame and singles in the two
+  // frames behind it, one in a check bit and one in a data bit. The scrubber
+  // must repair both singles within one pass, so a pass that skips words or
+  // turns back at the double is seen. The frames then leave clean.
+  localparam int SCRUB_PASS_CYCLES = 2048;
+
+  task automatic held_scrub_pass(input int old_doubles [LANES]);
+    int          doubles_before [LANES];
+    longint      written        [LANES];
+    logic [31:0] double_mask    [LANES];
+    bit          repaired       [LANES];
+    int          value;
+    int          bit0;
+    int          bit1;
+    int          limit;
+    bit          waiting;
+    degree_list_t none;
+
+    write_ctrl(32'h0000_001F);
+    ready_mode = READY_STALL;
+    for (int lane = 0; lane < LANES; lane++) read_lane_counter(lane, SECDED_DOUBLE, doubles_before[lane]);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit0 = random.below(26);
+      bit1 = (bit0 + 1 + random.below(30)) % 32;
+      double_mask[lane] = sram_flip(bit0, bit1, 1'b1);
+      gap_injection(lane, bit0, bit1, 1'b1, none, 1'b1, 3, 0);
+      gap_injection(lane, 26 + random.below(6), 0, 1'b0, none, 1'b0, 0, 0);
+      gap_injection(lane, random.below(26), 0, 1'b0, none, 1'b0, 0, 2);
+      written[lane] = cycle;
+      repaired[lane] = 1'b0;
+
+      // the double frame is matched when the stall ends
+      sram_pending[lane]  = 1'b1;
+      sram_mask[lane]     = double_mask[lane];
+      sram_hit_word[lane] = -1;
+    end
+
+    // one pass and a margin from the last write of each lane
+    do begin
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (repaired[lane]) continue;
+        read_lane_counter(lane, SECDED_SINGLE, value);
+        if (value == single_expected[lane] + 2) begin
+          repaired[lane] = 1'b1;
+          note($sformatf("lane %0d held singles repaired, seen %0d cycles after the last write", lane,
+                         cycle - written[lane]));
+        end else if (value > single_expected[lane] + 2) begin
+          fail($sformatf("SECDED_SINGLE[%0d] reads %0d with two held singles, expected %0d", lane, value,
+                         single_expected[lane] + 2));
+          repaired[lane] = 1'b1;
+        end else if (cycle > written[lane] + SCRUB_PASS_CYCLES + 400) begin
+          fail($sformatf("scrubber of lane %0d left held singles after one pass, SECDED_SINGLE reads %0d, expected %0d",
+                         lane, value, single_expected[lane] + 2));
+          repaired[lane] = 1'b1;
+        end else begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting);
+
+    // a double is counted once a pass, with the lane's older doubles
+    for (int lane = 0; lane < LANES; lane++) begin
+      single_expected[lane] += 2;
+      read_lane_counter(lane, SECDED_DOUBLE, value);
+      limit = doubles_before[lane] + (old_doubles[lane] + 1) * (int'((cycle - written[lane]) / SCRUB_PASS_CYCLES) + 2);
+      if (value <= doubles_before[lane] || value > limit)
+        fail($sformatf("SECDED_DOUBLE[%0d] reads %0d with a held double, expected %0d to %0d", lane, value,
+                       doubles_before[lane] + 1, limit));
+    end
+
+    // release, then count with the scrubber off
+    ready_mode = READY_ALWAYS;
+    for (int k = 0; k < 100; k++) begin
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (sram_pending[lane]) waiting = 1'b1;
+      if (!waiting) break;
+      wait_cycles(16);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (sram_pending[lane] || sram_hit_word[lane] != 0)
+        fail($sformatf("held double upset of lane %0d not seen in word 0", lane));
+    write_ctrl(32'h0000_000F);
+    wait_cycles(16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, SECDED_SINGLE, value);
+      if (value != single_expected[lane])
+        fail($sformatf("SECDED_SINGLE[%0d] reads %0d after the repaired frames left, expected %0d", lane, value,
+                       single_expected[lane]));
+      read_lane_counter(lane, SECDED_DOUBLE, value);
+      if (value < double_expected[lane])
+        fail($sformatf("SECDED_DOUBLE[%0d] reads %0d, expected at least %0d", lane, value, double_expected[lane]));
+      double_expected[lane] = value;
+    end
   endtask
 
   task automatic run_inject_sram();
@@ -1873,6 +2075,9 @@ module uplink_decoder_tb;
     double_expected[0] = value;
     read_lane_counter(0, SECDED_SINGLE, value);
     if (value != 1) fail($sformatf("SECDED_SINGLE[0] reads %0d after a double upset, expected 1", value));
+
+    // held upsets on every lane, with lane 0's double still in a freed slot
+    held_scrub_pass('{1, 0, 0, 0});
 
     // without the scrubber, each upset is seen where the data is used
     gap_injection(1, 13, 0, 1'b0, none);
@@ -1978,6 +2183,7 @@ module uplink_decoder_tb;
       "lanes":        run_lanes();
       "inject_reset": run_inject_reset();
       "inject_sram":  run_inject_sram();
+      "corrections":  run_corrections();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
