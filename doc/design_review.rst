@@ -46,7 +46,7 @@ Section numbers refer to the specification.
        strip, and every shared unit takes a frame every 8 cycles or less
        (sections 5 and 6).
      - Run test=workload with three flagged words in one macro on every lane,
-       ``frame_interval_cycles`` of 8.0 and no frame dropped (planned).
+       ``frame_interval_cycles`` of 8.0 and no frame dropped (done, signoff-01).
    * - R2
      - Two upsets in word 7 of a slot. With the tag in beat 0, the tag leaves
        before word 7 is decoded, and a frame with a garbled word leaves
@@ -57,7 +57,7 @@ Section numbers refer to the specification.
        read sets its uncorrectable flag. The engine never writes back a
        double-error word and flags the frame instead (sections 2.6 and 6).
      - Run test=inject_sram with a two-bit upset in the last word and in a
-       flagged word, each delivered flagged and counted (planned). Port
+       flagged word, each delivered flagged and counted (done, signoff-01). Port
        pipeline model, which fails when the engine re-encodes without the
        check (done).
    * - R3
@@ -71,7 +71,7 @@ Section numbers refer to the specification.
        released (sections 8 and 9).
      - Run test=core_reset and run test=ahb_reset, each reset alone in traffic
        with an access in the first cycle after it and every mismatch counter
-       at zero (planned).
+       at zero (done, signoff-01).
    * - R4
      - The clock gates of tag entry 12 for copies A and B were placed 5.44 um
        apart in free rows. One ion opens both, and two copies take entry 13's
@@ -81,8 +81,8 @@ Section numbers refer to the specification.
        fenced into their copy's bands, and the separation script measures
        every per-copy cell (sections 8 and 14.3).
      - Copy-separation script on the placed database of run place-05, and
-       failing on its bad test case (done). Copy-separation script on both
-       routed databases (planned).
+       failing on its bad test case (done). Copy-separation script on the routed
+       database of revision A, eco-01 (done), and of revision B (planned).
    * - R5
      - An idle Chien search or a disabled lane keeps an upset copy wrong, and
        a count per cycle would run at 80,000 a millisecond. During a long
@@ -93,7 +93,7 @@ Section numbers refer to the specification.
        use, and one tag entry is rewritten from its own vote on every idle
        write cycle (sections 4.3 and 8).
      - Run test=inject_reset on a gated unit and on the tag store during a
-       long stall, with the counts as specified (planned).
+       long stall, with the counts as specified (done, signoff-01).
    * - R6
      - Injection by one XOR per state bit costs 2,800 to 5,600 cells (7 to 14%
        of the block) and puts a gate in every loop.
@@ -113,7 +113,7 @@ Section numbers refer to the specification.
        and listed with the reason in the sign-off configuration (section
        14.2).
      - Placed transition report of run place-05 (done). Sign-off electrical
-       check at ss on the routed database (planned).
+       check at every corner on the routed database of eco-01 (done).
    * - R8
      - Counting the macros, the 43% target gives a 5.2 mm2 core at 19%
        standard-cell density, and revision B reaches about 44%, not 46%.
@@ -125,8 +125,8 @@ Section numbers refer to the specification.
        macros would put their met4 pins on their sides and were not taken. The
        reading and revision B's expected figure are stated (section 14.1).
      - Utilization script at the floorplan and after placement in run
-       place-05 (done). Utilization script on both routed databases
-       (planned).
+       place-05 (done). Utilization script on the routed database of eco-01
+       (done) and of revision B (planned).
    * - R9
      - The cell sums were misadded, and the Chien positions per cycle move
        only about 3,000 cells over 34 to 64, so even 34 positions leave the
@@ -141,7 +141,7 @@ Section numbers refer to the specification.
      - Minor
      - The budget for a voter stage was raised to about 1 ns.
      - Placed timing at ss in run place-05 (done). Sign-off timing on the
-       routed database (planned).
+       routed database, signoff-01 (done).
 
 The review found the following sound: the frame, codeword, SECDED, tag and
 beat widths, the SRAM address map and 256-cycle fill, the writer's port 0
@@ -182,7 +182,7 @@ when the rule is taken out. The frame buffer RTL keeps all three.
        added on that loop must lengthen the hold-off.
      - Port pipeline model, which fails with the hold-off one cycle shorter
        than the loop (done). Run test=lanes with one lane enabled and back to
-       back clean and corrected frames (planned).
+       back clean and corrected frames (done, signoff-01).
    * - M2
      - A stale word with a single error lies in a freed slot. The scrubber
        reads it, and two cycles later the writer stores the new frame's word
@@ -194,7 +194,8 @@ when the rule is taken out. The frame buffer RTL keeps all three.
        the write-back. A write-back that loses port 0 is dropped and the word
        is read again.
      - Port pipeline model (done). Run test=inject_sram with ``SCRUB_EN`` set
-       at swept times, so that a scrubber read meets the writer (planned).
+       at swept times, so that a scrubber read meets the writer (done,
+       signoff-01).
    * - M3
      - The engine sends the frame's done flag as it issues its last correction
        write. The tag store offers the frame, and the write reaches the port
@@ -203,4 +204,4 @@ when the rule is taken out. The frame buffer RTL keeps all three.
      - The engine writes the tag only after its last write has been granted
        on port 0.
      - Message model (done). Run test=workload with three flagged words in one
-       macro (planned).
+       macro (done, signoff-01).

@@ -47,8 +47,11 @@ These items failed there and are mended since, without a new full run:
 | rtl | `hresetn` declared a synchronous reset | declared asynchronous in `design.json` |
 | crossings | scan chain 7 ended on an `hclk` register | stitching changed; not yet laid out and routed |
 
-The mutant check is open (`signoff/pending`). The block is therefore not
-signed off. IR-drop and timing figures that involve the SRAMs rest on the
+The mutant check now catches 28 of 30 mutants over all modules and 20 of 20
+in control logic (bars 26 and 14), and coverage reaches 98.7% of lines and
+98.3% of branches (commit `c35b391`, checks run alone). The scan-chain
+crossing stays on the pending list (`signoff/pending`) until the next layout,
+so the block is not signed off. IR-drop and timing figures that involve the SRAMs rest on the
 macro's typical view alone and are estimates. The level is flat, so flat
 timing across a hierarchy does not apply.
 
