@@ -149,7 +149,7 @@ $(STAMPS)/bench: FORCE
 	$(call stamp,$(BENCH_FILES))
 
 $(BUILD)/bench.passed: $(STAMPS)/bench
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage
 	touch $@
 
 $(STAMPS)/early: $(PLACED_DEF) $(MACRO_LEF) FORCE

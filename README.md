@@ -88,7 +88,8 @@ PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` is read from `$PDK_ROOT`.
 make ci
 ```
 
-This runs the sign-off command's lock, design and bench checks, the flow
+This runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the flow
 through placement with its checks for unmatched constraints, unconstrained
 endpoints, illegal macros and open supply pins, the equivalence proof of the
 placed netlist against the RTL, the early sign-off on the placed DEF, and the
