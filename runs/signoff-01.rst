@@ -77,3 +77,19 @@ better tests.
 The IR-drop and SRAM timing figures rest on the SRAM's typical view and the
 specification's 5 mW estimate. The drop is fed over every met4 pin shape of
 the block, so the chip's own share of the 3 % comes on top of it.
+
+4. Own checks of the final layout
+---------------------------------
+
+The project's own checks ran on the layout of eco-01, the ECO of route-05.
+The scan check failed at first on chains 1 and 6, although its simulation
+returned every pattern exactly a chain length late: the static trace stopped
+at inverting buffers (``bufinv_8``) and at inverter strings longer than 16
+cells that timing repair had put on the chains. The trace now follows both,
+and the results are given below.
+
+.. code-block:: text
+
+   CHECK PASS scan chains: 8 chains, 22635 flops (2830, 2829, 2830, 2829, 2829, 2830, 2829, 2829), 3 lockup latches, every pattern out after exactly the chain length, no X
+   CHECK PASS reset: 2 netlists, every control output known from reset assertion through 400 cycles after release
+   CHECK PASS separation (7,822 triples, closest copies 10.88 um)

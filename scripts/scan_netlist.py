@@ -5,8 +5,8 @@ import re
 
 SCAN_FLOP = re.compile(r"__s(e)?df")
 LOCKUP = re.compile(r"__dlx[tb]")
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -79,9 +79,9 @@ class Netlist:
                 found.append(("flop", name, inverted))
             elif pin == "D" and LOCKUP.search(cell):
                 found.append(("lockup", name, inverted))
-            elif pin == "A" and depth < 16 and BUFFER.search(cell):
+            elif pin == "A" and depth < 64 and BUFFER.search(cell):
                 found += self.scan_successors(self.pins[name].get("X", ""), inverted, depth + 1)
-            elif pin == "A" and depth < 16 and INVERTER.search(cell):
+            elif pin == "A" and depth < 64 and INVERTER.search(cell):
                 found += self.scan_successors(self.pins[name].get("Y", ""), not inverted, depth + 1)
         return found
 
