@@ -14,7 +14,10 @@ The run took about an hour on 15 cores beside other jobs, and peaked near
 2. Results
 ----------
 
-The table lists every check that finished, in the order of the report.
+The table lists every check in the order of the report. The DRC deck had
+not finished when this record was written, and the run ends with the
+session, so it has no verdict, and the goals, faults and record checks that
+follow it have not run.
 
 ============  ======  ========================================================
 Check         Result  Note
@@ -46,6 +49,9 @@ exceptions    PASS    3 of 3
 constrained   PASS    19 of 19
 clocks        PASS    16 of 16
 sdc           PASS    23 of 23
+lvs           PASS    10 of 10
+drc           open    the KLayout deck was at line 537 of 912 after about 80
+                      minutes when this record was written, with no verdict
 ============  ======  ========================================================
 
 The failing lines of the report follow.

@@ -32,6 +32,8 @@ signoff-01 on route-05 (commit `71bd3c1`). The block is not signed off.
 | Copy separation | >= 10 um | 10.88 um on the routed layout, 7,822 triples | copy-separation check, eco-01 |
 | Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.47% VDD, 0.47% VSS (estimate, typical SRAM view) | sign-off ir, signoff-01 |
 | Router DRC markers, antennas | 0 | 0 and 0 | route-05, eco-01 |
+| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-01 |
+| DRC, kit deck | clean | no verdict: the deck was still running at line 537 of 912 after 80 minutes | sign-off drc, signoff-01 |
 | Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-01 |
 
 ## Status
