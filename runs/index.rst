@@ -46,3 +46,8 @@ covers cts-02, the tree that route-01 was built on.
 
 eco-01 added buffers at 17 output ports of the routed layout of route-05
 and routed only the nets that it touched, so it has no overflow figure.
+
+The full sign-off of route-05 is kept in the record signoff-01. It passed
+slack in both modes at the three corners (+0.446 ns setup, +0.073 ns hold),
+IR drop (0.47 % a rail) and LVS, and its remaining misses are listed there
+with their fixes.
