@@ -3,8 +3,10 @@
 include = "signoff/uplink_decoder.limits.toml"
 design  = "design.json"
 
-# About 100,000 placed cells with eight SRAMs: every tool gets twice its time.
-patience = 2
+# About 100,000 placed cells with eight SRAMs on a 6.4 mm2 die: the kit's
+# DRC deck alone ran past 80 minutes in signoff-01, so every tool gets four
+# times its time.
+patience = 4
 
 [files]
 synth = "build/synth/uplink_decoder.v"
