@@ -205,3 +205,89 @@ when the rule is taken out. The frame buffer RTL keeps all three.
        on port 0.
      - Message model (done). Run test=workload with three flagged words in one
        macro (done, signoff-01).
+
+4 Findings of the second review
+===============================
+
+A second review of the plan worked six more cases through it. Each case below
+held for the plan as written. The fix, and the test or run that shows it, are
+given for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - ``clk`` has one tree, so one leaf buffer can drive all three copies
+       of a register. A charge collected in it late in the cycle adds a
+       clock pulse, and all three copies load twice. The readout's beat
+       counter then skips a beat, the copies agree, and no mismatch is
+       counted. The separation check passes, because it measures only the
+       registers.
+     - Serious
+     - One clock tree per copy in each domain, split at the pin, with each
+       tree's cells fenced into its copy's bands, and a fourth tree for the
+       SRAMs and lockup latches (specification, sections 8 and 15). The
+       separation check fails on any clock cell that drives two copies.
+     - Copy-separation check with clock ownership on the routed layout
+       (planned, next layout run).
+   * - S2
+     - A constant payload whose scrambled bits hold a copy of the sync gives
+       the same copy in every frame. A lane enabled just after a true header
+       finds the copy first, confirms it 256 bits later and stays locked on
+       it, delivering garbage.
+     - Serious
+     - A header confirms only with a counter one more than the header before
+       it (specification, section 3.1).
+     - Run test=lock: a constant payload with a copy of the sync in every
+       frame, met first after the enable, and confirmations that fail on the
+       counter alone (done). With the earlier RTL the lane delivers garbage.
+   * - S3
+     - ``hresetn`` cleared the address, write flag and data that cross to
+       the core. A reset just after a write's request had entered the core's
+       synchronizers changed them while the core took them, so the core could
+       act on a mixture, such as the address of ``CTRL`` with cleared data,
+       which disables every lane.
+     - Serious
+     - The crossing's address, write flag and data have no reset and change
+       only while the handshake is idle (specification, section 9).
+     - Run test=ahb_reset: ``hresetn`` at 41 offsets, 0 to 100 ns after a
+       ``CTRL`` write's launch, each followed by an access on the first
+       edge (done). A slave whose data register is cleared by the reset
+       fails it.
+   * - S4
+     - The plan did not say which units stop when a lane is disabled. If the
+       buffer and its port control stopped too, a lane holding ready frames
+       would hang the shared readout.
+     - Serious
+     - None needed in the design: only the receiver stops, and frames
+       already accepted are still corrected and sent (specification,
+       section 3.3).
+     - Run test=lanes: a lane disabled mid-frame with 20 ready frames and
+       corrections pending during a stall (done).
+   * - S5
+     - A stale double error in a free slot, found by the scrubber while a new
+       frame fills that slot, would mark the new frame uncorrectable by the
+       plan's rule for the engine.
+     - Moderate
+     - None needed in the design: the scrubber only counts a double error and
+       never flags a frame or the error output (specification, section 6).
+       The count repeats on every pass while the word stays, as the register
+       description states.
+     - Run test=inject_sram: a two-bit upset left in a freed slot, two
+       scrubber passes, then 72 frames through that slot, none flagged
+       (done).
+   * - S6
+     - The plan leaves open the expected count after a sequence miss. Counting
+       on makes one lost frame flag every later frame, and reloading makes
+       one bit error in a counter flag two frames.
+     - Moderate
+     - Revision B's rules give each outcome, the next expected count, the
+       consecutive misses before a return to HUNT, and frames dropped on a
+       full buffer (specification, section 16).
+     - Run test=sequence of revision B (planned, specification section 17).

@@ -414,21 +414,27 @@ of the clock on which the reset input is first seen high.
    * - First cycles after ``rst_n`` rises
      - A transfer whose address phase is taken on one of
        the first five rising ``hclk`` edges ends with
-       ERROR. The sixth edge may give either, and from the
-       seventh on transfers complete normally. Mismatch
+       ERROR. The sixth and seventh edges may give either,
+       and from the eighth on transfers complete normally. Mismatch
        counters stay at 0. Frames are dropped until
        ``STATUS.BUFFER_READY`` is set after the initial
        fill (specification, section 4.1).
    * - ``hresetn`` low
-     - ``hreadyout`` is high, ``hresp`` is OKAY and
-       ``hrdata`` is 0. Decoding, configuration and
-       counters go on.
+     - ``hreadyout`` is high and ``hresp`` is OKAY.
+       ``hrdata`` keeps the last value that the slave
+       loaded, and is unknown after power-up. Decoding,
+       configuration and counters go on.
    * - ``hresetn`` falls during a transfer
-     - A write takes effect if it had already crossed to
-       the core, and otherwise not. A read is lost.
+     - Order free. A write whose request had started to
+       cross takes effect whole, with its own address and
+       data, or not at all. The core never writes another
+       value or another address because of the reset. A
+       read is lost.
    * - First cycle after ``hresetn`` rises
      - The slave accepts a transfer, which completes
-       normally.
+       normally after at least two wait states, once the
+       handshake of any transfer cut short by the reset
+       is idle.
    * - Both resets
      - Each acts as above. If ``hresetn`` rises first,
        the AHB side answers with ERROR until the core has

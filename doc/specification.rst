@@ -174,15 +174,27 @@ HUNT       Sync found; count = 1                                       CONFIRM, 
                                                                        LOCKED if count
                                                                        reaches
                                                                        LOCK_CONFIRM
-CONFIRM    Sync at the expected position 256 bits later; count + 1     LOCKED when
-                                                                       count reaches
+CONFIRM    Sync at the expected position 256 bits later and a          LOCKED when
+           following counter; count + 1                                count reaches
                                                                        LOCK_CONFIRM
-CONFIRM    No sync at the expected position                            HUNT
+CONFIRM    No sync at the expected position, or a counter that does    HUNT
+           not follow
 LOCKED     Sync at the expected position; misses = 0                   LOCKED
 LOCKED     No sync at the expected position; misses + 1                HUNT when misses
                                                                        reach
                                                                        MISS_LIMIT
 ========== =========================================================== ===============
+
+A counter follows when it is the counter of the header 256 bits earlier plus
+one, modulo 256. The check is made on the byte after the sync, one cycle after
+the sync itself. A constant payload can hold a copy of the sync that recurs in
+every frame, and without this check a lane that first met such a copy would
+lock on it for good. The byte after a copy of that kind never counts up. After
+a failed check the search goes on from the bits after that header's sync. No
+sync can start in the bits that the check passes over, because ``16'hEB90``
+does not overlap itself at any shift of 1 to 15 bits. With ``LOCK_CONFIRM`` of
+1 a lane locks on the first sync that it finds, with no counter check. In
+LOCKED, revision A does not check the counter.
 
 A frame is accepted when its header moves the lane into LOCKED or arrives in
 LOCKED with a matching sync, and the frame buffer has a free slot. With no free
@@ -205,8 +217,11 @@ other frame is sent with its syndromes to the shared locator.
 
 A lane whose ``CTRL.LANE_EN`` bit is 0 has its receiver's clocks stopped and
 is not locked. A frame in progress when its lane is disabled is abandoned and
-its slot is not used. When the lane is enabled again, every register of its
-receiver is reloaded and the lane starts in HUNT.
+its slot is not used. Only the receiver stops. The lane's frame buffer,
+read-modify-write engine and scrubber, and the shared decoder, keep their
+clocks, so every frame that the lane has already accepted is still decoded,
+corrected and sent in order. When the lane is enabled again, every register of
+its receiver is reloaded and the lane starts in HUNT.
 
 4 Frame buffer
 ==============
@@ -282,7 +297,11 @@ Each lane's scrubber, while ``CTRL.SCRUB_EN`` is 1 and the buffer is ready,
 reads the words of both macros in turn (even macro then odd macro at each
 address, addresses 0 to 255 and round again) on port 1 cycles that the readout
 leaves free. A single error is corrected and written back on port 0 under the
-rules of section 4.2. A double error is counted and left.
+rules of section 4.2. A double error is counted and left. It sets no frame's
+uncorrectable flag and does not assert ``uncorrectable_error``, because the
+word may belong to a free slot, or to a new frame whose writer has yet to
+overwrite it. The readout checks every word of a frame as it sends it, and
+flags the frame then.
 
 7 Readout
 =========
@@ -317,11 +336,22 @@ core reset is released, so an ordinary reset leaves every counter at zero.
 Each copy of a clock-domain crossing has its own synchronizer, and the copies
 are voted after synchronization.
 
+Each clock has one tree per copy, split at its pin. The pin drives one root
+buffer per copy, and each copy's tree drives only that copy's registers and
+clock gates. A fourth tree of each clock serves the cells that belong to no
+copy, which are the SRAM clock pins and the scan lockup latches. A charge
+collected in a clock buffer can then add a clock pulse to one copy only, and
+the voters repair that copy on the next edge. A shared tree would let one
+leaf buffer clock all three copies of a register twice in one cycle, and the
+copies would agree on the wrong value.
+
 The three copies of every voted flop, and of every per-copy clock gate,
-synchronizer and reset-tree buffer, are placed at least 10 um apart, following
-the spacing of redundant copies in the TriglaV reference (section 2.3).
-Combinational logic is single, so a transient on it can be captured by all
-three copies. This is a residual risk.
+synchronizer, reset-tree buffer and clock-tree cell, are placed at least 10 um
+apart, following the spacing of redundant copies in the TriglaV reference
+(section 2.3). Combinational logic is single, so a transient on it can be
+captured by all three copies. This is a residual risk, and so is the wire
+from the ``clk`` pin to the three root buffers, together with the chip's clock
+driver ahead of it.
 
 9 Clocks, resets and modes
 ==========================
@@ -333,9 +363,16 @@ Mode        ``clk``      ``hclk``     Case analysis
 ``shift``   50 ns        50 ns        ``scan_mode`` = 1, ``scan_en`` = 1
 =========== ============ ============ ================================
 
-``clk`` and ``hclk`` are asynchronous. ``rst_n`` resets the core domain: it is
+``clk`` and ``hclk`` are asynchronous. ``rst_n`` resets the core domain. It is
 asserted asynchronously and released through the synchronizers. ``hresetn``
 resets the AHB domain and is released synchronously to ``hclk`` by the system.
+
+Each core unit and copy takes its reset from a release register of its own,
+which is placed among that unit's registers. The copy's synchronizer clears
+it at once and it is set on the next edge, so every unit leaves reset on the
+same edge, one cycle after the synchronizers. Only these 63 registers (21
+units, three copies) see the reset nets that cross the die, and each unit's
+reset tree stays local, which leaves the recovery checks most of the cycle.
 
 While the core domain is in reset, ``agg_valid`` is low, the lanes are ignored,
 and every AHB transfer ends with an ERROR response. A core reset alone leaves
@@ -346,6 +383,17 @@ after ``rst_n`` rises also end with ERROR.
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is OKAY.
 An AHB reset alone leaves decoding, configuration and counters running. The
 slave accepts a transfer in the first cycle after ``hresetn`` rises.
+
+The address, write flag and write data that cross to the core have no reset,
+and they change only while the handshake is idle. An AHB reset therefore
+cannot change a request that is still passing the core's synchronizers, and
+such a request is carried out whole or not at all. A new transfer waits until
+the earlier handshake is idle, which takes at least two ``hclk`` cycles after
+the reset. This holds for an ``hresetn`` pulse of at least one ``hclk`` cycle,
+because the core's answer to a request that was cut short is over 37.5 ns
+after the reset falls, and the slave samples the acknowledge again 50 ns
+after it. The copies of these registers may differ from power-up until first
+loaded, so their mismatch flags count only from then on.
 
 In shift mode every clock gate is forced on through its test enable, the reset
 synchronizers are bypassed, and eight chains run from ``scan_in[7:0]`` to
@@ -417,7 +465,8 @@ bit values 26 to 31 hit check bits.
 ==================
 
 Writing ``INJECT_RESET`` with FIRE set resets copy COPY (0 = A, 1 = B,
-2 = C) of unit UNIT for one cycle, through a gate on that copy's reset tree.
+2 = C) of unit UNIT for one cycle, through that copy's release register of
+the unit (section 9), which the injection clears for one cycle.
 UNIT values above 20 and COPY value 3 do nothing. The voters repair the copy on
 the next clock, and the unit's mismatch counter counts one.
 
@@ -494,7 +543,20 @@ Utilization        42.98% floorplan, 45.46% placed
 
 The RTL is frozen at commit ``18c01d6``, and the outline above is frozen
 with it in the floorplan settings. Revision B reuses it. A later change to
-the RTL needs a reason from a report, a review or a failing test.
+the RTL needs a reason from a report, a review or a failing test. The changes
+made since the freeze, and their reasons, are listed below.
+
+=========================================== ===================================
+Change                                      Reason
+=========================================== ===================================
+Header lock checks the counter (3.1)        Second review, finding S2
+AHB crossing registers without reset (9)    Second review, finding S3
+Unit reset release registers (9)            Recovery checks in run route-06
+=========================================== ===================================
+
+With them, synthesis counts 73,027 cells, 22,833 flip-flops and 950,060 um2
+of standard cells (run route-07), and the frozen outline gives 43.23%
+utilization at the floorplan.
 
 14.2 Macros
 -----------
@@ -545,11 +607,91 @@ which belongs to the chip. Signals route on met1 to met4.
 15 Clocking
 ===========
 
-``clk`` enters at the south centre and ``hclk`` on the west edge. The clock
-gates of the lane receivers, the Chien search, the frame buffers' capture
-registers and the tag entries are per copy and stand in their copies' bands.
-The SRAM clock pins are balanced with the registers. Crossings between
+``clk`` enters at the south centre and ``hclk`` on the west edge. Each clock
+splits at its pin into one tree per copy and a fourth tree for the SRAM clock
+pins and the lockup latches (section 8). Each copy's root buffer and tree
+buffers stand in that copy's bands. The clock gates of the lane receivers, the
+Chien search, the frame buffers' capture registers and the tag entries are per
+copy and stand in their copies' bands too. The four trees of ``clk`` are
+balanced to one another, and the SRAM clock pins with the registers. Crossings between
 ``clk`` and ``hclk`` are bounded by ``set_max_delay`` of 12.5 ns with hold
 false paths, and ``rst_n`` is bounded the same way into the reset
 synchronizers. In shift mode both clocks run at 50 ns, and the chains change
 clock only through a lockup latch.
+
+16 Revision B
+=============
+
+Revision B adds frame-sequence checking and is not built yet. Its rules are
+given here so that the reference model and the testbench can take them up
+first. Each lane keeps an expected counter E and the last counter L. Both are
+loaded by the header that moves the lane into LOCKED (E = C + 1 and L = C for
+that header's counter C), which is not checked.
+
+The check runs on every later header that arrives in LOCKED with a matching
+sync, whether its frame is accepted or dropped for want of a slot. A frame
+dropped on a full buffer therefore moves E on and is never reported as lost.
+It is counted in ``FRAMES_DROPPED`` as before. With d = (C - E) modulo 256,
+each header gets the first outcome in the table below that fits.
+
+===== ======================== ============ ========
+Order Condition                Outcome      Next E
+===== ======================== ============ ========
+1     C = E                    In sequence  C + 1
+2     C = L + 1                In sequence  C + 1
+3     C = L                    Repeated     E + 1
+4     d from 1 to 127          Lost         E + 1
+5     d from 128 to 255        Out of order E + 1
+===== ======================== ============ ========
+
+L takes C after every header. Rule 2 lets the lane follow a sequence that has
+moved on, one frame after the jump. The counter lies outside the BCH codeword,
+so a bit error can change it. A frame with one wrong counter is flagged by
+itself, and the frames after it are in sequence. For example, counters 8, 9,
+11, 12 and 13 flag only frame 11 as lost, and counters 8, 9, 14, 11 and 12
+flag only frame 14.
+
+The three outcomes other than in sequence are misses. They are flagged in tag
+bits 34 (lost), 33 (repeated) and 32 (out of order) of accepted frames, and
+each lane counts them in ``SEQ_LOST[n]``, ``SEQ_REPEATED[n]`` and
+``SEQ_OUT_OF_ORDER[n]`` at ``0x300 + 16n``, ``0x304 + 16n`` and
+``0x308 + 16n``, whether the frame is accepted or dropped. A lost outcome
+counts one, whatever d is. A lane returns to HUNT after ``SEQ_MISS_LIMIT``
+consecutive misses, a new field in ``LOCK_CFG`` bits 15 to 12 (reset 0, which
+turns the return off). A header in sequence ends a run of misses. The return
+counts in ``SYNC_LOSSES``, and the lane then locks again as in section 3.1.
+
+17 Verification
+===============
+
+The testbench checks every frame that leaves against the reference model and
+reads every counter back. Its runs, and the cases that each one covers, are
+listed below. Revision B's cases are planned and wait for its RTL.
+
+=============== ==========================================================
+Run             Cases
+=============== ==========================================================
+workload        Four phase-aligned full lanes with channel errors,
+                including three flagged words in one macro, and the frame
+                interval
+errors          BCH error patterns of 0 to 3 bits and more
+corrections     Corrections in every word and both macros
+lock            Lock, loss of lock and their settings, a constant payload
+                that holds a copy of the sync in every frame, and a
+                confirmation that fails on its counter alone
+stalls          Aggregator stalls to a full buffer, and dropped frames
+registers       Register access, sizes, errors and counters
+core_reset      A core reset alone in traffic, with an access in the first
+                cycle after it
+ahb_reset       An AHB reset alone in traffic, at swept offsets from a
+                write's launch, with an access in the first cycle after it
+lanes           Disabled lanes, including a lane disabled with about 20
+                ready frames during a stall, and enabling again
+inject_reset    Reset injection into every unit and copy
+inject_sram     SRAM upsets of one and two bits, the scrubber, and a stale
+                double error in a freed slot that a new frame reuses
+sequence        Revision B (planned): the examples of section 16, a repeated
+                and an out-of-order frame, a frame dropped on a full
+                buffer, a counter that wraps from 255 to 0, and the return
+                to HUNT after ``SEQ_MISS_LIMIT`` misses
+=============== ==========================================================

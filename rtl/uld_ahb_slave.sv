@@ -102,6 +102,13 @@ module uld_ahb_slave (
   logic [1:0]  state_next;
   logic        request;
   logic        request_next;
+  logic [9:0]  transfer_address;
+  logic        transfer_write;
+  logic [10:0] transfer_next;
+  logic        address_loaded;
+  logic        address_loaded_next;
+  logic        data_loaded;
+  logic        data_loaded_next;
   logic [9:0]  address;
   logic [9:0]  address_next;
   logic        write;
@@ -113,7 +120,8 @@ module uld_ahb_slave (
   logic        response;
   logic        response_next;
 
-  logic [6:0]  register_mismatch;
+  logic [8:0]  register_mismatch;
+  logic [2:0]  crossing_mismatch;
   logic        mismatch_any;
 
   // ---------------------------------------------------------------- transfer control
@@ -131,34 +139,48 @@ module uld_ahb_slave (
     data_next      = data;
     ready_out_next = ready_out;
     response_next  = response;
+    transfer_next  = {transfer_write, transfer_address};
+
+    address_loaded_next = address_loaded;
+    data_loaded_next    = data_loaded;
 
     case (state)
       STATE_IDLE: begin
         ready_out_next = 1'b1;
         response_next  = 1'b0;
         if (accept) begin
-          address_next   = haddr[11:2];
-          write_next     = hwrite;
+          transfer_next  = {hwrite, haddr[11:2]};
           ready_out_next = 1'b0;
           if (format_error || !core_ready) begin
             response_next = 1'b1;
             state_next    = STATE_ERROR;
           end else if (!hwrite && !acknowledge) begin
-            request_next = 1'b1;
-            state_next   = STATE_WAIT;
+            address_next        = haddr[11:2];
+            write_next          = 1'b0;
+            address_loaded_next = 1'b1;
+            request_next        = 1'b1;
+            state_next          = STATE_WAIT;
           end else begin
             state_next = STATE_REQUEST;
           end
         end
       end
 
-      // write data is valid from the first data-phase cycle on
+      // The crossing registers change only with the acknowledge low, so a
+      // request still on its way into the core keeps its address and data.
+      // Write data is valid from the first data-phase cycle on.
       STATE_REQUEST: begin
         if (!core_ready) begin
           response_next = 1'b1;
           state_next    = STATE_ERROR;
         end else if (!acknowledge) begin
-          data_next    = hwdata;
+          address_next        = transfer_address;
+          write_next          = transfer_write;
+          address_loaded_next = 1'b1;
+          if (transfer_write) begin
+            data_next        = hwdata;
+            data_loaded_next = 1'b1;
+          end
           request_next = 1'b1;
           state_next   = STATE_WAIT;
         end
@@ -172,8 +194,9 @@ module uld_ahb_slave (
           response_next = 1'b1;
           state_next    = STATE_ERROR;
         end else if (acknowledge) begin
-          request_next = 1'b0;
-          data_next    = response_data;
+          request_next     = 1'b0;
+          data_next        = response_data;
+          data_loaded_next = 1'b1;
           if (response_error) begin
             response_next = 1'b1;
             state_next    = STATE_ERROR;
@@ -211,32 +234,59 @@ module uld_ahb_slave (
     .mismatch (register_mismatch[1])
   );
 
-  uld_tmr_reg #(.WIDTH(10)) address_q (
+  uld_tmr_reg #(.WIDTH(11)) transfer_q (
     .clk      (clocks),
     .rst_n    (resets),
+    .d        (transfer_next),
+    .q        ({transfer_write, transfer_address}),
+    .copies   (),
+    .mismatch (register_mismatch[7])
+  );
+
+  // The address, write flag and data that cross to the core have no reset.
+  // An AHB reset that cleared them while a request was still passing the
+  // core's synchronizers would make the core act on a zero address and data.
+  // Their copies may differ from power-up until first loaded, so their
+  // mismatch counts only from then on.
+  uld_tmr_reg #(.WIDTH(10)) address_q (
+    .clk      (clocks),
+    .rst_n    (3'b111),
     .d        (address_next),
     .q        (address),
     .copies   (),
-    .mismatch (register_mismatch[2])
+    .mismatch (crossing_mismatch[0])
   );
 
   uld_tmr_reg #(.WIDTH(1)) write_q (
     .clk      (clocks),
-    .rst_n    (resets),
+    .rst_n    (3'b111),
     .d        (write_next),
     .q        (write),
     .copies   (),
-    .mismatch (register_mismatch[3])
+    .mismatch (crossing_mismatch[1])
   );
 
   uld_tmr_reg #(.WIDTH(32)) data_q (
     .clk      (clocks),
-    .rst_n    (resets),
+    .rst_n    (3'b111),
     .d        (data_next),
     .q        (data),
     .copies   (),
-    .mismatch (register_mismatch[4])
+    .mismatch (crossing_mismatch[2])
   );
+
+  uld_tmr_reg #(.WIDTH(2)) loaded_q (
+    .clk      (clocks),
+    .rst_n    (resets),
+    .d        ({data_loaded_next, address_loaded_next}),
+    .q        ({data_loaded, address_loaded}),
+    .copies   (),
+    .mismatch (register_mismatch[8])
+  );
+
+  assign register_mismatch[2] = address_loaded && crossing_mismatch[0];
+  assign register_mismatch[3] = address_loaded && crossing_mismatch[1];
+  assign register_mismatch[4] = data_loaded && crossing_mismatch[2];
 
   uld_tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) hreadyout_q (
     .clk      (clocks),

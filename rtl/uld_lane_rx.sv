@@ -120,6 +120,8 @@ module uld_lane_rx
   logic [4:0]  position_next;
   logic [3:0]  count;
   logic [3:0]  count_next;
+  logic [7:0]  counter;
+  logic [7:0]  counter_next;
   logic        accept;
   logic        accept_next;
   logic        loss;
@@ -143,7 +145,7 @@ module uld_lane_rx
   logic        clean_next;
   logic        abort_next;
   logic        syndrome_valid_next;
-  logic [21:0] register_mismatch;
+  logic [22:0] register_mismatch;
 
   uld_tmr_reg #(.WIDTH(8)) lane_byte_q (
     .clk (lane_clk), .rst_n (rst_n), .d (lane_data), .q (lane_byte),
@@ -178,6 +180,11 @@ module uld_lane_rx
   uld_tmr_reg #(.WIDTH(4)) count_q (
     .clk (lane_clk), .rst_n (rst_n), .d (count_next), .q (count),
     .copies (), .mismatch (register_mismatch[6])
+  );
+
+  uld_tmr_reg #(.WIDTH(8)) counter_q (
+    .clk (lane_clk), .rst_n (rst_n), .d (counter_next), .q (counter),
+    .copies (), .mismatch (register_mismatch[22])
   );
 
   uld_tmr_reg #(.WIDTH(1)) accept_q (
@@ -282,6 +289,8 @@ module uld_lane_rx
   logic       header_check;
   logic       expected_match;
   logic       leave_lock;
+  logic       counter_check;
+  logic       counter_follows;
   logic [7:0] hunt_mask;
   logic [7:0] hunt_match;
   logic       hunt_found;
@@ -296,10 +305,11 @@ module uld_lane_rx
                       && ((state == CONFIRM) || ({1'b0, count} + 5'd1 >= miss_threshold));
 
   // A lane that drops out of CONFIRM or LOCKED at a header resumes the search
-  // at the next bit, so later offsets of the same cycle still count.
+  // at the next bit, so later offsets of the same cycle still count. After a
+  // failed counter check the whole cycle is searched.
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      hunt_mask[x] = (state == HUNT) || (leave_lock && 3'(x) > offset);
+      hunt_mask[x] = (state == HUNT) || (leave_lock && 3'(x) > offset) || (counter_check && !counter_follows);
     end
   end
 
@@ -326,10 +336,6 @@ module uld_lane_rx
         if (state == LOCKED) begin
           count_next  = '0;
           accept_next = 1'b1;
-        end else if ({1'b0, count} + 5'd1 >= confirm_limit) begin
-          state_next  = LOCKED;
-          count_next  = '0;
-          accept_next = 1'b1;
         end else begin
           count_next  = count + 4'd1;
         end
@@ -338,6 +344,17 @@ module uld_lane_rx
         loss_next  = (state == LOCKED);
       end else begin
         count_next = count + 4'd1;
+      end
+    end
+
+    if (counter_check) begin
+      if (!counter_follows) begin
+        state_next = HUNT;
+        count_next = '0;
+      end else if ({1'b0, count} >= confirm_limit) begin
+        state_next  = LOCKED;
+        count_next  = '0;
+        accept_next = 1'b1;
       end
     end
 
@@ -363,8 +380,8 @@ module uld_lane_rx
   end
 
   // ---------------------------------------------------------------- descrambler
-  // The key is forced to zero outside the codeword, so the counter byte passes
-  // through the payload register and drives frame_counter.
+  // The key is forced to zero outside the codeword, so the counter byte
+  // passes unchanged into the counter register.
   logic       codeword;
   logic [7:0] key;
   logic [7:0] code_byte;
@@ -373,6 +390,15 @@ module uld_lane_rx
   assign key            = scrambler[14:7] ^ scrambler[13:6];
   assign code_byte      = aligned ^ (key & {8{codeword}});
   assign scrambler_next = (position == 5'd2) ? SCRAMBLER_SEED : {scrambler[6:0], key};
+  assign counter_next   = (position == 5'd2) ? code_byte : counter;
+
+  // A constant payload can repeat a sync pattern every frame, so a header
+  // confirms only when its counter, the byte after the sync, follows the
+  // counter of the header before it. The check waits one cycle for that
+  // byte. No sync can start within 15 bits of another, so the bits of the
+  // header's own cycle need no second search after a failed check.
+  assign counter_check   = (state == CONFIRM) && (position == 5'd2) && (count >= 4'd2);
+  assign counter_follows = (code_byte == counter + 8'd1);
 
   // ---------------------------------------------------------------- syndromes
   always_comb begin
@@ -435,7 +461,7 @@ module uld_lane_rx
   assign abort_next          = clear && active;
 
   // ---------------------------------------------------------------- outputs
-  assign frame_counter  = payload[7:0];
+  assign frame_counter  = counter;
   assign frame_received = frame_open;
   assign syndrome_slot  = slot;
   assign syndrome_value = syndrome;

@@ -71,13 +71,39 @@ module uld_reset_gen
     else                inject_gate_copy_c <= target_copy_c;
   end
 
+  // ---------------------------------------------------------------- unit release registers
+  // Each unit and copy takes its reset from a register of its own, which the
+  // placer puts among that unit's registers. The copy's reset asserts it at
+  // once and releases it on the next edge, so every unit leaves reset on the
+  // same edge, one cycle after the synchronizer. Only these few registers
+  // see the long reset net, and each unit's reset tree stays local. An
+  // injection clears the register for one cycle.
+  logic [CORE_UNITS-1:0] release_copy_a;
+  logic [CORE_UNITS-1:0] release_copy_b;
+  logic [CORE_UNITS-1:0] release_copy_c;
+
+  always_ff @(posedge clk or negedge core_rst_n[0]) begin
+    if (!core_rst_n[0]) release_copy_a <= '0;
+    else                release_copy_a <= ~inject_gate_copy_a;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n[1]) begin
+    if (!core_rst_n[1]) release_copy_b <= '0;
+    else                release_copy_b <= ~inject_gate_copy_b;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n[2]) begin
+    if (!core_rst_n[2]) release_copy_c <= '0;
+    else                release_copy_c <= ~inject_gate_copy_c;
+  end
+
   // ---------------------------------------------------------------- unit resets
-  // scan_mode turns the gates off, because the gate registers shift with
-  // the chains.
+  // scan takes the reset straight from the pin, because the release
+  // registers shift with the chains
   for (genvar unit = 0; unit < CORE_UNITS; unit++) begin : g_unit
-    assign unit_rst_n[unit][0] = core_rst_n[0] & (scan_mode | !inject_gate_copy_a[unit]);
-    assign unit_rst_n[unit][1] = core_rst_n[1] & (scan_mode | !inject_gate_copy_b[unit]);
-    assign unit_rst_n[unit][2] = core_rst_n[2] & (scan_mode | !inject_gate_copy_c[unit]);
+    assign unit_rst_n[unit][0] = scan_mode ? core_rst_n[0] : release_copy_a[unit];
+    assign unit_rst_n[unit][1] = scan_mode ? core_rst_n[1] : release_copy_b[unit];
+    assign unit_rst_n[unit][2] = scan_mode ? core_rst_n[2] : release_copy_c[unit];
   end
 
 endmodule

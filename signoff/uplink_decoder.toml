@@ -67,7 +67,7 @@ reason = "Core acknowledge and ready levels, each copy through its own two-stage
 scheme = "qualified"
 from   = ["u_control.u_ahb.address_q.copy_*", "u_control.u_ahb.write_q.copy_*",
           "u_control.u_ahb.data_q.copy_*"]
-reason = "Address, direction and write data stand still while the request is raised, and the core reads them only behind the synchronized request"
+reason = "Address, direction and write data have no reset and change only while the handshake is idle, and the core reads them only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -135,7 +135,12 @@ package uld_model_pkg;
   typedef enum int {LOCK_NONE, LOCK_ACCEPT, LOCK_LOSS} lock_event_t;
 
   // Bit-serial form of the lock table. A frame is offered to the buffer at
-  // LOCK_ACCEPT, and its counter and codeword are the next 240 bits.
+  // LOCK_ACCEPT, and its counter and codeword follow. While confirming, the
+  // 8 bits after a sync are its header's counter, which must be the previous
+  // counter plus one. An accept decided on the counter comes after it, and
+  // body_taken gives the bits of the body already gone. A failed check needs
+  // no search of its own: the sync does not overlap itself, so no other sync
+  // can end within the counter.
   class lock_tracker;
     lock_state_t state;
     logic [15:0] window;
@@ -146,21 +151,35 @@ package uld_model_pkg;
     int          confirm_limit;
     int          miss_limit;
     int          losses;
+    int          counter_left;
+    bit          counter_check;
+    logic [7:0]  counter_value;
+    logic [7:0]  last_counter;
+    int          body_taken;
+    longint      first_sync_end;
+    int          counter_failures;
 
     function new();
-      confirm_limit = 2;
-      miss_limit    = 3;
-      losses        = 0;
+      confirm_limit    = 2;
+      miss_limit       = 3;
+      losses           = 0;
+      counter_failures = 0;
       restart();
     endfunction
 
     function void restart();
-      state    = HUNT;
-      window   = '0;
-      position = 0;
-      expected = 0;
-      count    = 0;
-      misses   = 0;
+      state          = HUNT;
+      window         = '0;
+      position       = 0;
+      expected       = 0;
+      count          = 0;
+      misses         = 0;
+      counter_left   = 0;
+      counter_check  = 1'b0;
+      counter_value  = '0;
+      last_counter   = '0;
+      body_taken     = 0;
+      first_sync_end = -1;
     endfunction
 
     function void configure(int confirm, int miss);
@@ -168,34 +187,59 @@ package uld_model_pkg;
       miss_limit    = (miss == 0) ? 1 : miss;
     endfunction
 
+    function lock_event_t take_counter(bit line_bit);
+      counter_value = {counter_value[6:0], line_bit};
+      counter_left--;
+      if (counter_left > 0) return LOCK_NONE;
+      if (!counter_check) begin
+        last_counter = counter_value;
+        return LOCK_NONE;
+      end
+      if (counter_value != last_counter + 8'd1) begin
+        state = HUNT;
+        counter_failures++;
+        return LOCK_NONE;
+      end
+      last_counter = counter_value;
+      count++;
+      if (count >= confirm_limit) begin
+        state      = LOCKED;
+        misses     = 0;
+        body_taken = 8;
+        return LOCK_ACCEPT;
+      end
+      return LOCK_NONE;
+    endfunction
+
     function lock_event_t step(bit line_bit);
       bit match;
       window = {window[14:0], line_bit};
       position++;
       match = (position >= 16) && (window == SYNC_PATTERN);
+      body_taken = 0;
       case (state)
         HUNT: begin
           if (match) begin
             count    = 1;
             expected = position + FRAME_BITS;
+            if (first_sync_end < 0) first_sync_end = position;
             if (count >= confirm_limit) begin
               state  = LOCKED;
               misses = 0;
               return LOCK_ACCEPT;
             end
-            state = CONFIRM;
+            state         = CONFIRM;
+            counter_left  = 8;
+            counter_check = 1'b0;
           end
         end
         CONFIRM: begin
+          if (counter_left > 0) return take_counter(line_bit);
           if (position == expected) begin
             if (match) begin
-              count++;
-              expected = position + FRAME_BITS;
-              if (count >= confirm_limit) begin
-                state  = LOCKED;
-                misses = 0;
-                return LOCK_ACCEPT;
-              end
+              expected      = position + FRAME_BITS;
+              counter_left  = 8;
+              counter_check = 1'b1;
             end else begin
               state = HUNT;
             end

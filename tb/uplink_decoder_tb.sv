@@ -50,9 +50,10 @@ module uplink_decoder_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL  = 2;
 
-  localparam int RELEASE_NONE = 0;
-  localparam int RELEASE_CORE = 1;
-  localparam int RELEASE_AHB  = 2;
+  localparam int RELEASE_NONE      = 0;
+  localparam int RELEASE_CORE      = 1;
+  localparam int RELEASE_AHB       = 2;
+  localparam int RELEASE_AHB_AHEAD = 3;
 
   localparam int QUEUE_TARGET_BITS  = 1024;
   localparam int WINDOW_MARGIN_BITS = 64;
@@ -61,6 +62,7 @@ module uplink_decoder_tb;
   localparam int REQUEST_IDLE    = 1;
   localparam int REQUEST_PARTIAL = 2;
   localparam int REQUEST_SYNC    = 3;
+  localparam int REQUEST_COUNTER = 4;
 
   // ==========================================================================
   // Types
@@ -74,6 +76,8 @@ module uplink_decoder_tb;
     int counter_flip;
     int error_count;
     int degrees [48];
+    bit fixed;
+    payload_t payload;
   } request_t;
 
   typedef struct {
@@ -334,13 +338,16 @@ module uplink_decoder_tb;
   // Tests only queue requests here. The lane driver turns them into bits,
   // so the frame builder has a single caller and the build stays small.
   function automatic void queue_request(int lane, int kind, int count, degree_list_t degrees = {},
-                                        int sync_flip = -1, int counter_flip = -1);
+                                        int sync_flip = -1, int counter_flip = -1,
+                                        bit fixed = 1'b0, payload_t payload = '0);
     request_t request;
     request.kind         = kind;
     request.count        = count;
     request.sync_flip    = sync_flip;
     request.counter_flip = counter_flip;
     request.error_count  = degrees.size();
+    request.fixed        = fixed;
+    request.payload      = payload;
     foreach (request.degrees[k]) request.degrees[k] = (k < degrees.size()) ? degrees[k] : 0;
     requests[lane].push_back(request);
     requested_bits[lane] += count;
@@ -368,6 +375,18 @@ module uplink_decoder_tb;
     queue_request(lane, REQUEST_SYNC, 16);
   endfunction
 
+  // Frames that carry the given payload, whatever syncs it makes.
+  function automatic void push_fixed(int lane, payload_t payload, int count);
+    degree_list_t none;
+    repeat (count) queue_request(lane, REQUEST_FRAME, FRAME_BITS, none, -1, -1, 1'b1, payload);
+  endfunction
+
+  // The next frame's counter, for jumps in the sequence.
+  function automatic void set_counter(int lane, logic [7:0] value);
+    degree_list_t none;
+    queue_request(lane, REQUEST_COUNTER, 0, none, -1, -1, 1'b0, payload_t'(value));
+  endfunction
+
   function automatic void append_idle(int lane, int count);
     serializer[lane].push_idle(count);
     bits_pushed[lane] += count;
@@ -382,6 +401,7 @@ module uplink_decoder_tb;
       requested_bits[lane] -= request.count;
       case (request.kind)
         REQUEST_IDLE: append_idle(lane, request.count);
+        REQUEST_COUNTER: next_counter[lane] = request.payload[7:0];
         REQUEST_SYNC: begin
           for (int i = 15; i >= 0; i--) serializer[lane].bits.push_back(SYNC_PATTERN[i]);
           bits_pushed[lane] += 16;
@@ -389,13 +409,14 @@ module uplink_decoder_tb;
         end
         default: begin
           for (int attempt = 0; attempt < 64; attempt++) begin
-            frame = build_frame(next_counter[lane], random.payload());
+            frame = build_frame(next_counter[lane], request.fixed ? request.payload : random.payload());
             for (int k = 0; k < request.error_count; k++)
               frame[request.degrees[k]] = ~frame[request.degrees[k]];
             if (request.sync_flip >= 0)
               frame[FRAME_BITS - 1 - request.sync_flip] = ~frame[FRAME_BITS - 1 - request.sync_flip];
             if (request.counter_flip >= 0)
               frame[BODY_BITS - 1 - request.counter_flip] = ~frame[BODY_BITS - 1 - request.counter_flip];
+            if (request.fixed) break;
             if (!false_sync((request.kind == REQUEST_PARTIAL) ? 16'h0000 : pushed_tail[lane], frame)) break;
           end
           if (request.kind == REQUEST_PARTIAL) begin
@@ -451,7 +472,8 @@ module uplink_decoder_tb;
     end
     if (result == LOCK_ACCEPT) begin
       capturing[lane]         = 1'b1;
-      capture_count[lane]     = 0;
+      capture_count[lane]     = tracker[lane].body_taken;
+      capture_body[lane]      = 240'(tracker[lane].counter_value);
       capture_serial[lane]    = serial_counter[lane];
       serial_counter[lane]++;
       capture_droppable[lane] = drop_window[lane];
@@ -718,6 +740,7 @@ module uplink_decoder_tb;
   int          request_release  = RELEASE_NONE;
   logic [31:0] response_data    = '0;
   bit          response_error   = 1'b0;
+  bit          request_launched = 1'b0;
 
   initial begin : ahb_master
     bit error_cycle;
@@ -726,11 +749,17 @@ module uplink_decoder_tb;
       request_pending = 1'b0;
       @(posedge hclk);
       #1;
+      if (request_release == RELEASE_AHB_AHEAD) begin
+        release_ahb();
+        @(posedge hclk);
+        #1;
+      end
       hsel   = 1'b1;
       haddr  = request_address;
       htrans = 2'b10;
       hwrite = request_write;
       hsize  = request_size;
+      request_launched = 1'b1;
       if (request_release == RELEASE_AHB) release_ahb();
       if (request_release == RELEASE_CORE) begin
         #4;
@@ -738,6 +767,8 @@ module uplink_decoder_tb;
       end
 
       @(posedge hclk);
+      if ((request_release == RELEASE_AHB || request_release == RELEASE_AHB_AHEAD) && hreadyout !== 1'b1)
+        fail($sformatf("transfer at 0x%03h in the first cycle after hresetn rose was not accepted", request_address));
       while (hreadyout !== 1'b1) @(posedge hclk);
       #1;
       hsel   = 1'b0;
@@ -768,9 +799,10 @@ module uplink_decoder_tb;
     request_address = address;
     request_data    = write_data;
     request_size    = size;
-    request_release = release_kind;
-    request_done    = 1'b0;
-    request_pending = 1'b1;
+    request_release  = release_kind;
+    request_done     = 1'b0;
+    request_launched = 1'b0;
+    request_pending  = 1'b1;
     wait (request_done);
     read_data = response_data;
     error     = response_error;
@@ -1301,6 +1333,42 @@ module uplink_decoder_tb;
     while (lanes_busy()) wait_cycles(8);
   endtask
 
+  // A payload whose scrambled codeword bits first_degree down to
+  // first_degree-15 read as a sync, with no other sync anywhere in a stream of
+  // such frames, whatever the counters.
+  function automatic payload_t planted_payload(int first_degree);
+    payload_t     payload;
+    codeword_t    key;
+    frame_t       frame;
+    logic [286:0] line;
+    int           planted;
+    int           line_bit;
+    bit           clean;
+    key     = scramble('0);
+    planted = 15 + (BODY_BITS - CODE_BITS) + 16 + (CODE_BITS - 1 - first_degree) + 15;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      payload = random.payload();
+      for (int k = 0; k < 16; k++)
+        payload[first_degree - PARITY_BITS - k] = SYNC_PATTERN[15 - k] ^ key[first_degree - k];
+      clean = 1'b1;
+      frame = build_frame(8'd0, payload);
+      for (int counter = 0; counter < 256 && clean; counter++) begin
+        frame[BODY_BITS-1 -: 8] = 8'(counter);
+        for (int variant = 0; variant < 2 && clean; variant++) begin
+          line = {(variant == 0) ? frame[14:0] : 15'd0, frame, SYNC_PATTERN};
+          for (int position = 15; position <= 286; position++) begin
+            line_bit = 286 - position;
+            if (position == 30 || position == 286 || position == planted) continue;
+            if (line[line_bit +: 16] == SYNC_PATTERN) clean = 1'b0;
+          end
+        end
+      end
+      if (clean) return payload;
+    end
+    fail("bench: no payload found with a single planted sync");
+    return payload;
+  endfunction
+
   task automatic run_lock();
     degree_list_t none;
 
@@ -1398,7 +1466,111 @@ module uplink_decoder_tb;
     check_lane_locked(4'hA);
     wait_cycles(32 * 12);
     check_lane_locked(4'h0);
+    counter_lock();
     finish_run();
+  endtask
+
+  // Lane 0 carries a constant payload with a sync planted in every codeword
+  // and is enabled just after a true header, so it meets the planted sync
+  // first. Lanes 1 and 2 see counter jumps while confirming. Lane 3 sees a
+  // jump, then a sync planted right after the counter, then a confirmation
+  // across the counter's wrap. Every lane locks on its true headers.
+  task automatic counter_lock();
+    int       lock_frame      [LANES] = '{4, 4, 5, 5};
+    int       counter_fails   [LANES] = '{1, 1, 1, 2};
+    payload_t late;
+    payload_t early;
+    int       accepted_before [LANES];
+    int       failures_before [LANES];
+    int       frames          [LANES];
+    longint   header_end;
+    longint   enable_bit;
+    longint   planted_end;
+    bit       written;
+    bit       waiting;
+
+    write_lock_cfg(32'h0000_0303);
+    write_ctrl(32'h0000_001E);
+    late  = planted_payload(115);
+    early = planted_payload(231);
+    for (int lane = 0; lane < LANES; lane++) begin
+      accepted_before[lane] = accepted[lane];
+      failures_before[lane] = tracker[lane].counter_failures;
+      push_idle(lane, 64 + random.below(FRAME_BITS));
+    end
+
+    push_fixed(0, late, 12);
+    frames[0] = 12;
+
+    set_counter(1, 8'h30);
+    push_clean(1, 1);
+    set_counter(1, 8'h35);
+    push_clean(1, 9);
+    frames[1] = 10;
+
+    set_counter(2, 8'hFE);
+    push_clean(2, 2);
+    set_counter(2, 8'h01);
+    push_clean(2, 8);
+    frames[2] = 10;
+
+    set_counter(3, 8'h20);
+    push_fixed(3, early, 1);
+    set_counter(3, 8'h50);
+    push_fixed(3, early, 2);
+    set_counter(3, 8'hFF);
+    push_fixed(3, early, 7);
+    frames[3] = 10;
+
+    // Lane 0 on just after the header of its first frame. A CTRL write
+    // reaches the lane about 95 bits after its launch, so it is launched 32
+    // bits before the header ends, and the model follows once the header has
+    // passed. Any point between the header and the planted sync, 124 bits
+    // later, gives the same lock.
+    wait_cycles(2);
+    header_end = -1;
+    for (int k = 0; k < header_ends[0].size() && header_end < 0; k++)
+      if (header_ends[0][k] > bits_popped[0]) header_end = header_ends[0][k];
+    planted_end = header_end + (BODY_BITS - CODE_BITS) + (CODE_BITS - 1 - 115) + 16;
+    while (bits_popped[0] < header_end - 32) wait_cycles(1);
+    written = 1'b0;
+    fork
+      begin
+        reg_write(ADDRESS_CTRL, 32'h0000_001F);
+        written = 1'b1;
+      end
+    join_none
+    do begin
+      @(posedge clk);
+      #2;
+    end while (bits_popped[0] < header_end);
+    if (written) fail("bench timing: lane 0 enabled before its header ended");
+    enable_bit = bits_popped[0];
+    apply_ctrl(32'h0000_001F);
+    wait (written);
+
+    do begin
+      wait_cycles(8);
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (tracker[lane].state != LOCKED) waiting = 1'b1;
+    end while (waiting && lanes_busy());
+    wait_cycles(64);
+    if (predicted_locked() != 4'hF) fail("bench: lanes not all locked in the counter test");
+    check_lane_locked(predicted_locked());
+    wait_lanes_idle();
+
+    if (enable_bit + tracker[0].first_sync_end != planted_end)
+      fail($sformatf("bench: lane 0 first found a sync at bit %0d, planted sync ends at bit %0d",
+                     enable_bit + tracker[0].first_sync_end, planted_end));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tracker[lane].counter_failures - failures_before[lane] != counter_fails[lane])
+        fail($sformatf("bench: lane %0d failed %0d confirmations on the counter, expected %0d", lane,
+                       tracker[lane].counter_failures - failures_before[lane], counter_fails[lane]));
+      if (accepted[lane] - accepted_before[lane] != frames[lane] - lock_frame[lane])
+        fail($sformatf("bench: lane %0d accepted %0d frames, expected a lock at frame %0d of %0d", lane,
+                       accepted[lane] - accepted_before[lane], lock_frame[lane], frames[lane]));
+    end
+    write_lock_cfg(LOCK_CFG_RESET);
   endtask
 
   // ==========================================================================
@@ -1668,8 +1840,90 @@ module uplink_decoder_tb;
     if (error || value !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after hresetn rose gave %08h, error %0d", value, error));
     reg_write(ADDRESS_INJECT_RESET, 32'h0000_0000);
+    ahb_reset_sweep();
     wait_cycles(400);
     finish_run();
+  endtask
+
+  // CTRL writes cut by an AHB reset at every 2.5 ns from their launch, over
+  // the address phase, the data phase and the crossing to the core. The
+  // writes only toggle SCRUB_EN or repeat the value, so the lanes run on.
+  // The first transfer after each reset reads CTRL, writes it or reads ID.
+  task automatic ahb_reset_sweep();
+    localparam int STEPS = 41;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] check;
+    logic [31:0] cut_data;
+    bit          cut_error;
+    bit          error;
+    int          release_kind;
+    int          frames_before;
+    int          taken;
+    int          lost;
+
+    frames_before = delivered_total;
+    taken         = 0;
+    lost          = 0;
+    reg_read(ADDRESS_CTRL, previous);
+    for (int step = 0; step < STEPS; step++) begin
+      written = (step % 4 == 3) ? previous : previous ^ 32'h0000_0010;
+      request_launched = 1'b0;
+      fork
+        ahb_transfer(1'b1, ADDRESS_CTRL, written, 3'd2, cut_data, cut_error);
+      join_none
+      wait (request_launched);
+      #(2.5 * step);
+      hresetn = 1'b0;
+      wait (request_done);
+      repeat ((step / 3) % 3) @(posedge hclk);
+
+      release_kind = (step % 2 == 0) ? RELEASE_AHB : RELEASE_AHB_AHEAD;
+      case (step % 3)
+        0: begin
+          ahb_transfer(1'b0, ADDRESS_CTRL, 32'h0, 3'd2, value, error, release_kind);
+          if (error || (value !== previous && value !== written))
+            fail($sformatf("CTRL read first after an AHB reset %0.1f ns into a write of %08h over %08h gave %08h, %s",
+                           2.5 * step, written, previous, value, error ? "ERROR" : "OKAY"));
+          reg_read(ADDRESS_CTRL, check);
+          if (check !== value) fail($sformatf("CTRL reads %08h after a first read of %08h", check, value));
+        end
+        1: begin
+          value = written ^ 32'h0000_0010;
+          ahb_transfer(1'b1, ADDRESS_CTRL, value, 3'd2, check, error, release_kind);
+          if (error) fail("CTRL write first after an AHB reset ended with ERROR");
+          reg_read(ADDRESS_CTRL, check);
+          if (check !== value)
+            fail($sformatf("CTRL reads %08h after a first write of %08h, %0.1f ns into a cut write of %08h",
+                           check, value, 2.5 * step, written));
+          value = check;
+        end
+        default: begin
+          ahb_transfer(1'b0, ADDRESS_ID, 32'h0, 3'd2, check, error, release_kind);
+          if (error || check !== ID_VALUE)
+            fail($sformatf("ID read first after an AHB reset gave %08h, error %0d", check, error));
+          reg_read(ADDRESS_CTRL, value);
+          if (value !== previous && value !== written)
+            fail($sformatf("CTRL reads %08h after an AHB reset %0.1f ns into a write of %08h over %08h",
+                           value, 2.5 * step, written, previous));
+        end
+      endcase
+      expect_read(ADDRESS_LOCK_CFG, LOCK_CFG_RESET, 32'hFFFF_FFFF, "LOCK_CFG after a cut CTRL write");
+      if (step % 3 != 1 && written !== previous) begin
+        if (value === written) taken++;
+        else lost++;
+      end
+      previous = value;
+    end
+    note($sformatf("AHB reset sweep: %0d cut writes took effect, %0d were lost", taken, lost));
+    if (taken == 0 || lost == 0) fail("bench: the AHB reset sweep did not span the crossing");
+
+    wait_cycles(200);
+    check_lane_locked(4'hF);
+    if (delivered_total - frames_before < 40)
+      fail($sformatf("only %0d frames delivered during the AHB reset sweep", delivered_total - frames_before));
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
   endtask
 
   // ==========================================================================
@@ -1732,7 +1986,67 @@ module uplink_decoder_tb;
     ready_mode = READY_ALWAYS;
     wait_cycles(100);
     write_ctrl(32'h0000_001F);
+    disable_with_backlog();
     finish_run();
+  endtask
+
+  // Lane 2 gathers a backlog behind a stall and is disabled in the middle of
+  // a frame, while the corrections of the frame before are still on their
+  // way. The backlog must leave in order once the stall ends, the other lanes
+  // must go on, and the lane must lock again when it is enabled.
+  task automatic disable_with_backlog();
+    localparam int LANE    = 2;
+    localparam int BACKLOG = 20;
+    int     accepted_start;
+    int     delivered_start;
+    int     others_start;
+    int     others_released;
+    longint deadline;
+    degree_list_t none;
+
+    ready_mode = READY_STALL;
+    for (int lane = 0; lane < LANES; lane++) if (lane != LANE) stream_profile[lane] = PROFILE_LIGHT;
+    accepted_start  = accepted[LANE];
+    delivered_start = delivered[LANE];
+    push_idle(LANE, random.below(FRAME_BITS));
+    push_clean(LANE, 2);
+    for (int k = 0; k < 28; k++)
+      push_frame(LANE, (k >= BACKLOG - 4) ? word_errors(1, 4, 7) : (k % 3 == 0) ? word_errors(0, 3, 6) : none);
+
+    // off just after the header that follows the backlog
+    while (accepted[LANE] - accepted_start < BACKLOG) wait_cycles(1);
+    timed_ctrl(LANE, 32'h0000_001B);
+    if (accepted[LANE] - accepted_start != BACKLOG + 1)
+      fail($sformatf("bench: lane %0d disabled after %0d accepted frames, expected %0d", LANE,
+                     accepted[LANE] - accepted_start, BACKLOG + 1));
+    wait_cycles(200);
+    check_lane_locked(4'hB);
+    if (delivered[LANE] != delivered_start) fail("frames left during the stall");
+
+    // release and drain the backlog
+    others_start = delivered_total - delivered[LANE];
+    ready_mode   = READY_ALWAYS;
+    deadline     = cycle + 3000;
+    while (expected_frames[LANE].size() > 0 && cycle < deadline) wait_cycles(8);
+    if (expected_frames[LANE].size() > 0)
+      fail($sformatf("readout left %0d frames of disabled lane %0d", expected_frames[LANE].size(), LANE));
+    if (delivered[LANE] - delivered_start != BACKLOG)
+      fail($sformatf("disabled lane %0d delivered %0d frames of its backlog, expected %0d", LANE,
+                     delivered[LANE] - delivered_start, BACKLOG));
+    others_released = delivered_total - delivered[LANE];
+    wait_cycles(400);
+    if (delivered_total - delivered[LANE] - others_released < 24)
+      fail("other lanes stopped after the disabled lane's backlog left");
+    if (others_released == others_start) fail("other lanes delivered nothing when the stall ended");
+
+    // on again, from HUNT
+    while (content_remaining(LANE) > 0) wait_cycles(8);
+    push_idle(LANE, random.below(FRAME_BITS));
+    push_clean(LANE, 8);
+    timed_ctrl(LANE, 32'h0000_001F);
+    wait_cycles(32 * 4);
+    check_lane_locked(4'hF);
+    for (int lane = 0; lane < LANES; lane++) stop_stream(lane);
   endtask
 
   // ==========================================================================
@@ -2117,7 +2431,86 @@ module uplink_decoder_tb;
       wait_cycles(64);
     end
     if (!placed) fail("no double upset could be placed in word 7");
+    freed_double();
     finish_run();
+  endtask
+
+  // A double upset left in a freed slot. The scrubber counts it on every
+  // pass and leaves it, and no frame is flagged for it. The count stops once
+  // the slot is written again.
+  task automatic freed_double();
+    localparam int LANE   = 0;
+    localparam int FRAMES = 72;
+    int     start [LANES];
+    int     uncorrectable_start;
+    int     first;
+    int     second;
+    int     bit0;
+    int     bit1;
+    longint passes_from;
+    bit     waiting;
+    degree_list_t none;
+
+    // Every slot is written once more with the scrubber off, so no earlier
+    // upset is left for it to find.
+    for (int lane = 0; lane < LANES; lane++) begin
+      start[lane]          = accepted[lane];
+      stream_profile[lane] = PROFILE_CLEAN;
+    end
+    do begin
+      wait_cycles(32);
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (accepted[lane] - start[lane] < 66) waiting = 1'b1;
+    end while (waiting);
+    for (int lane = 0; lane < LANES; lane++) stop_stream(lane);
+    wait_lanes_idle();
+    while (pending_frames()) wait_cycles(8);
+    wait_cycles(100);
+    check_lane_counters();
+
+    // the frame with the double leaves flagged
+    bit0 = random.below(26);
+    bit1 = (bit0 + 1 + random.below(30)) % 32;
+    gap_injection(LANE, bit0, bit1, 1'b1, none);
+    wait_cycles(50);
+    clear_uncorrectable();
+    uncorrectable_start = uncorrectable_total;
+    read_lane_counter(LANE, SECDED_DOUBLE, first);
+    if (first != double_expected[LANE])
+      fail($sformatf("SECDED_DOUBLE[%0d] reads %0d after the flagged frame left, expected %0d", LANE, first,
+                     double_expected[LANE]));
+
+    // two passes and more over the freed slot, with no traffic
+    write_ctrl(32'h0000_001F);
+    wait_cycles(2 * SCRUB_PASS_CYCLES + 256);
+    read_lane_counter(LANE, SECDED_DOUBLE, second);
+    if (second - first < 2 || second - first > 3)
+      fail($sformatf("SECDED_DOUBLE[%0d] rose by %0d over two scrub passes of a freed slot, expected 2 or 3", LANE,
+                     second - first));
+
+    // the slot is taken again
+    start[LANE] = accepted[LANE];
+    passes_from = cycle;
+    push_clean(LANE, FRAMES);
+    wait_lanes_idle();
+    while (pending_frames()) wait_cycles(8);
+    if (accepted[LANE] - start[LANE] < 64)
+      fail($sformatf("bench: only %0d frames after the flagged one", accepted[LANE] - start[LANE]));
+    first = second;
+    read_lane_counter(LANE, SECDED_DOUBLE, second);
+    if (second < first || second > first + int'((cycle - passes_from) / SCRUB_PASS_CYCLES) + 1)
+      fail($sformatf("SECDED_DOUBLE[%0d] went from %0d to %0d while the slot waited for reuse", LANE, first, second));
+    wait_cycles(SCRUB_PASS_CYCLES + 256);
+    read_lane_counter(LANE, SECDED_DOUBLE, first);
+    if (first != second)
+      fail($sformatf("SECDED_DOUBLE[%0d] went from %0d to %0d over a scrub pass after the slot was written again",
+                     LANE, second, first));
+    double_expected[LANE] = first;
+
+    if (uncorrectable_total != uncorrectable_start)
+      fail($sformatf("%0d frames flagged uncorrectable after the double upset's frame",
+                     uncorrectable_total - uncorrectable_start));
+    expect_read(ADDRESS_STATUS, 32'h0, 32'h0000_0100, "STATUS.UNCORRECTABLE after the freed double");
   endtask
 
   // ==========================================================================
