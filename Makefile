@@ -163,10 +163,16 @@ $(BUILD)/early.passed: $(STAMPS)/early
 early: $(BUILD)/early.passed
 
 # Every stage from a clean checkout to the GDS, ECO included, then the
-# sign-off command and the project's own checks of the final layout.
+# sign-off command and the project's own checks of the final layout. The own
+# checks run whatever the verdict, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF)
-	$(MAKE) --no-print-directory layout-checks routed-checks clock-report scan-check reset-check
+	status=0; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory layout-checks routed-checks clock-report scan-check reset-check || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- checks of the netlists
 # Shift through every scan chain, and a four-state reset run. They read the

@@ -65,8 +65,11 @@ set_input_delay  {*}$core_edge -max $core_share [get_ports rst_n]
 set_input_delay  {*}$core_edge -min 0.0         [get_ports rst_n]
 
 # rst_n is asserted asynchronously and released through the reset synchronizers,
-# so its recovery is bounded instead of being timed to one clk edge.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
+# so its recovery there is bounded instead of being timed to one clk edge. Its
+# other loads are the scan bypasses of the unit resets, which case analysis
+# turns off in this mode.
+set reset_synchronizers [get_pins {u_control.u_reset.u_reset_sync_copy_*.stage*/RESET_B}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
 # Removal at the synchronizers is covered by their two stages, not by a hold check.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -107,9 +107,14 @@ proc group_copies {} {
     [dict get $groups $letter] addInst $inst
     incr added
   }
+  # Repair can move a grouped reset buffer onto another copy's tree, so a
+  # reset-tree cell follows the copy that it serves now.
   dict for {inst letter} [reset_tree_cells] {
-    if {[$inst getGroup] ne "NULL"} { continue }
-    [dict get $groups $letter] addInst $inst
+    set group [dict get $groups $letter]
+    set current [$inst getGroup]
+    if {$current eq $group} { continue }
+    if {$current ne "NULL"} { $current removeInst $inst }
+    $group addInst $inst
     incr added
   }
   return $added
