@@ -30,11 +30,13 @@ route-03          routed         +0.132     0      +0.089     7,317 (none on raw
 route-04          global route   -0.399     -11.6  +0.101     8,201 (none on raw)         n/a    2,906,248 um2 (47 %)
 route-05          routed         +0.325     0      +0.079     9,447 (none on raw)         0      2,926,067 um2 (47 %)
 eco-01            routed, ECO    +0.325     0      +0.077     n/a                         0      2,926,195 um2 (47 %)
+route-06          global route   -1.052     -4.12  +0.106     5,884 (none on raw)         n/a    2,925,532 um2 (47 %)
+route-07          routed, ECO    +0.376     0      +0.092     6,318 (none on raw)         0      2,920,795 um2 (47 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
-that of 72,497 cells, and place-06 and the runs from cts-01 on that of
-71,840 cells.
+that of 72,497 cells, place-06 and the runs from cts-01 to route-06 that of
+71,840 cells, and route-07 that of 73,027 cells.
 
 From cts-01 on, slack is the worst over the func and shift modes at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with propagated clocks: on
@@ -51,3 +53,8 @@ The full sign-off of route-05 is kept in the record signoff-01. It passed
 slack in both modes at the three corners (+0.446 ns setup, +0.073 ns hold),
 IR drop (0.47 % a rail) and LVS, and its remaining misses are listed there
 with their fixes.
+
+route-06 was the build of ``make signoff`` from a clean checkout, which
+stopped at the routing gate on the reset recovery checks. route-07 carries
+the RTL changes that followed it. The sign-off command's slack, electrical
+and crossing checks passed on route-07 (+0.516 ns setup, +0.055 ns hold).
