@@ -1,5 +1,5 @@
 # ============================================================================
-# copies.tcl : per-copy cells by name and by reset tree
+# copies.tcl : per-copy cells by name, reset tree and clock tree
 # ============================================================================
 
 # Register copies are copy_a, copy_b and copy_c inside the voted register, and
@@ -90,7 +90,75 @@ proc reset_tree_cells {} {
   return $candidates
 }
 
-# Every named per-copy cell and every reset-tree cell joins its copy's group.
+# ---------------------------------------------------------------- clock trees
+proc is_clock_repeater {master} {
+  return [regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} \
+    [$master getName]]
+}
+
+proc is_clock_gate {master} {
+  return [regexp {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$} [$master getName]]
+}
+
+# Owners of the sinks below each cell of the clock trees, from the clock
+# ports down: copy letters, or "shared" for a sink of no copy. Buffers,
+# inverters and delay cells pass the clock on, and clock gates from CLK.
+# Antenna diodes clock nothing and are no sinks.
+proc clock_tree_owners {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "copies: no clock port $port" }
+    lappend nets [$bterm getNet]
+  }
+
+  set order {}
+  set outputs [dict create]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[dict exists $outputs $inst]} { continue }
+      set master [$inst getMaster]
+      if {![is_clock_repeater $master]
+          && !([is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK")} { continue }
+      set driven {}
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend driven [$output getNet] }
+      }
+      dict set outputs $inst $driven
+      lappend order $inst
+      lappend nets {*}$driven
+    }
+  }
+
+  # A cell is reached after its driver, so in reverse order every cell's
+  # loads are known before the cell.
+  set owners [dict create]
+  foreach inst [lreverse $order] {
+    set found {}
+    foreach net [dict get $outputs $inst] {
+      if {[llength [$net getBTerms]] > 0} { lappend found shared }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} { continue }
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] getType] eq "CORE_ANTENNACELL"} { continue }
+        if {[dict exists $owners $load_inst]} {
+          lappend found {*}[dict get $owners $load_inst]
+        } else {
+          set letter [copy_of_name [$load_inst getName]]
+          lappend found [expr {$letter eq "" ? "shared" : $letter}]
+        }
+      }
+    }
+    dict set owners $inst [lsort -unique $found]
+  }
+  return $owners
+}
+
+# Every named per-copy cell, every reset-tree cell and every clock cell that
+# serves one copy joins its copy's group.
 proc group_copies {} {
   set block [ord::get_db_block]
   set added 0
@@ -115,6 +183,11 @@ proc group_copies {} {
     if {$current eq $group} { continue }
     if {$current ne "NULL"} { $current removeInst $inst }
     $group addInst $inst
+    incr added
+  }
+  dict for {inst owners} [clock_tree_owners] {
+    if {[$inst getGroup] ne "NULL" || [llength $owners] != 1 || $owners eq "shared"} { continue }
+    [dict get $groups $owners] addInst $inst
     incr added
   }
   return $added

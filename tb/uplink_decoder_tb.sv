@@ -3,6 +3,9 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// The testbench's own code is left out of coverage, which measures the RTL.
+// verilator coverage_off
+
 module uplink_decoder_tb;
   import uld_model_pkg::*;
 
