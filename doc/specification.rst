@@ -396,7 +396,8 @@ after it. The copies of these registers may differ from power-up until first
 loaded, so their mismatch flags count only from then on.
 
 In shift mode every clock gate is forced on through its test enable, the reset
-synchronizers are bypassed, and eight chains run from ``scan_in[7:0]`` to
+synchronizers are bypassed, ``scan_en`` holds every unit out of reset while the
+release registers shift, and eight chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``.
 
 10 Registers

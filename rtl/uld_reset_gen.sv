@@ -7,6 +7,7 @@ module uld_reset_gen
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_mode,
+  input  logic                       scan_en,
   input  logic                       inject_fire,
   input  logic [4:0]                 inject_unit,
   input  logic [1:0]                 inject_copy,
@@ -98,12 +99,13 @@ module uld_reset_gen
   end
 
   // ---------------------------------------------------------------- unit resets
-  // scan takes the reset straight from the pin, because the release
-  // registers shift with the chains
+  // The release registers shift with the chains, so shifting holds every
+  // unit out of reset. rst_n still reaches them through the synchronizers'
+  // bypass, and only the three synchronizers load the pin.
   for (genvar unit = 0; unit < CORE_UNITS; unit++) begin : g_unit
-    assign unit_rst_n[unit][0] = scan_mode ? core_rst_n[0] : release_copy_a[unit];
-    assign unit_rst_n[unit][1] = scan_mode ? core_rst_n[1] : release_copy_b[unit];
-    assign unit_rst_n[unit][2] = scan_mode ? core_rst_n[2] : release_copy_c[unit];
+    assign unit_rst_n[unit][0] = release_copy_a[unit] | scan_en;
+    assign unit_rst_n[unit][1] = release_copy_b[unit] | scan_en;
+    assign unit_rst_n[unit][2] = release_copy_c[unit] | scan_en;
   end
 
 endmodule

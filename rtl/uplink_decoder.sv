@@ -238,6 +238,7 @@ module uplink_decoder
     .hreadyout               (hreadyout),
     .hresp                   (hresp),
     .scan_mode               (scan_mode),
+    .scan_en                 (scan_en),
     .unit_rst_n              (unit_rst_n),
     .unit_mismatch           (unit_mismatch),
     .lane_enable             (lane_enable),
