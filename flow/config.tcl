@@ -17,6 +17,7 @@ set netlist_file    [setting NETLIST     $project_dir/build/synth/uplink_decoder
 set sdc_file        [setting SDC         $project_dir/build/synth/uplink_decoder.sdc]
 set results_dir     [setting RESULTS_DIR $project_dir/build/layout]
 file mkdir $results_dir
+set clock_ports     {clk hclk}
 
 # ---------------------------------------------------------------- kit
 set platform_dir    [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd

@@ -175,9 +175,19 @@ proc group_copies {} {
     [dict get $groups $letter] addInst $inst
     incr added
   }
-  # Repair can move a grouped reset buffer onto another copy's tree, so a
-  # reset-tree cell follows the copy that it serves now.
-  dict for {inst letter} [reset_tree_cells] {
+  # Repair can move a grouped buffer onto another copy's reset or clock
+  # tree, so a tree cell follows the copy that it serves now, and a clock
+  # cell that serves no single copy leaves the groups.
+  set serves [reset_tree_cells]
+  set unowned {}
+  dict for {inst owners} [clock_tree_owners] {
+    if {[llength $owners] == 1 && $owners ne "shared"} {
+      dict set serves $inst $owners
+    } else {
+      lappend unowned $inst
+    }
+  }
+  dict for {inst letter} $serves {
     set group [dict get $groups $letter]
     set current [$inst getGroup]
     if {$current eq $group} { continue }
@@ -185,10 +195,9 @@ proc group_copies {} {
     $group addInst $inst
     incr added
   }
-  dict for {inst owners} [clock_tree_owners] {
-    if {[$inst getGroup] ne "NULL" || [llength $owners] != 1 || $owners eq "shared"} { continue }
-    [dict get $groups $owners] addInst $inst
-    incr added
+  foreach inst $unowned {
+    set current [$inst getGroup]
+    if {$current ne "NULL" && [copy_of_name [$inst getName]] eq ""} { $current removeInst $inst }
   }
   return $added
 }

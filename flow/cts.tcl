@@ -14,7 +14,15 @@ set clock_root_buffer       sky130_fd_sc_hd__clkbuf_16
 set clock_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew          0.15
 set clock_max_sink_slew     0.25
-set clock_delay_cells       {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set clock_delay_cells       {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+                             sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+                             sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_trim_cells        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                             sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+                             sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+                             sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+                             sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+                             sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
 set clock_balance_tolerance 0.05
 
 # ---------------------------------------------------------------- design
@@ -41,7 +49,7 @@ set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} { continue }
-  if {[$bterm getName] in {clk hclk}} { continue }
+  if {[$bterm getName] in $clock_ports} { continue }
   set bare 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
@@ -80,48 +88,227 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "cts: $added outputs got a buffer"
 
-# ---------------------------------------------------------------- clock trees
-# Both trees start at their ports. The nets get no wider rule, to keep tracks
-# for the signals. The hook adds the skew and slew bounds and keeps the
-# per-copy clock gates from being copied, so each stays one of its copy's
-# cells.
-estimate_parasitics -placement
-if {![hook clock_tree]} {
-  clock_tree_synthesis \
-    -root_buf  $clock_root_buffer \
-    -buf_list  $clock_buffers \
-    -apply_ndr none
-}
+# ---------------------------------------------------------------- clock roots per copy
+# A cell on a tree that serves two copies can clock both at once, and the
+# voters would not see it. Each clock is split at its port into one root per
+# copy, in that copy's band nearest the port, and a shared root in the free
+# rows above copy A's band for the sinks of no copy (SRAM clock pins and
+# lockup latches).
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {double([[find_site $site_name] getHeight]) / $dbu}]
 
-# ---------------------------------------------------------------- hclk delayed to clk
-# In shift mode the tester pulses both clocks on one edge, and every path
-# between them is timed for hold. The tree of hclk (160 registers) is far
-# shorter than that of clk, so a chain at its port delays it to clk's mean
-# insertion at the slow corner, where the gap is widest. Cells are added
-# while the gap is over half the last cell's delay.
-proc delay_clock_port {port reference scene cell} {
-  estimate_parasitics -placement
-  set target [mean_register_latency $reference $scene]
-  set gap [expr {$target - [mean_register_latency $port $scene]}]
-  set step 0.0
-  set added 0
-  while {$gap > $step / 2.0 && $gap > $::clock_balance_tolerance} {
-    insert_buffer -net $port -buffer_cell $cell \
-      -buffer_name ${port}_delay -net_name ${port}_delay
-    estimate_parasitics -placement
-    set left [expr {$target - [mean_register_latency $port $scene]}]
-    set step [expr {$gap - $left}]
-    set gap $left
-    incr added
+# Lower left corner, in microns, of the site in a copy's bands nearest a
+# point, and the top of that band.
+proc band_place_near {letter x y} {
+  set best {}
+  foreach box [[[$::block findGroup copy_$letter] getRegion] getBoundaries] {
+    set x0 [expr {[$box xMin] / double($::dbu)}]
+    set y0 [expr {[$box yMin] / double($::dbu)}]
+    set x1 [expr {[$box xMax] / double($::dbu)}]
+    set y1 [expr {[$box yMax] / double($::dbu)}]
+    set place_x [expr {min(max($x, $x0), $x1 - 10.0)}]
+    set place_y [expr {$y0 + $::row_height * floor((min(max($y, $y0), $y1 - $::row_height) - $y0) / $::row_height)}]
+    set distance [expr {hypot($place_x - $x, $place_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $place_x $place_y $y1]
+    }
   }
-  puts [format "cts: %d %s at %s, %.3f ns short of %s" $added $cell $port $gap $reference]
+  return [lrange $best 1 end]
 }
 
-foreach cell $clock_delay_cells {
-  delay_clock_port hclk clk func_[lindex $corner_names 0] $cell
+proc output_net {inst_name} {
+  return [get_full_name [get_nets -of_objects [get_pins $inst_name/X]]]
 }
+
+proc split_clock_port {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+
+  set sinks [dict create]
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
+    if {[get_property $pin direction] eq "input"} { dict lappend sinks [clock_pin_copy $pin] $pin }
+  }
+
+  set roots [dict create]
+  foreach tree $::clock_trees {
+    if {![dict exists $sinks $tree]} { continue }
+    if {$tree eq "shared"} {
+      lassign [band_place_near a $x $y] place_x - top
+      set place [list $place_x $top]
+    } else {
+      set place [lrange [band_place_near $tree $x $y] 0 1]
+    }
+    set root [insert_buffer -load_pins [dict get $sinks $tree] -buffer_cell $::clock_root_buffer \
+      -location $place -buffer_name ${port}_root_$tree -net_name ${port}_tree_$tree]
+    dict set roots $tree [get_full_name $root]
+    puts [format "cts: %s root of tree %s at %.2f %.2f drives %d sinks" \
+      $port $tree {*}$place [llength [dict get $sinks $tree]]]
+  }
+  return $roots
+}
+
+proc report_clock_cells {when} {
+  set counts [dict create a 0 b 0 c 0 shared 0 mixed 0]
+  dict for {inst owners} [clock_tree_owners] {
+    dict incr counts [expr {[llength $owners] > 1 ? "mixed" : $owners}]
+  }
+  puts "cts: clock cells by tree $when: $counts"
+}
+
+set clock_roots [dict create]
+foreach port $clock_ports {
+  dict set clock_roots $port [split_clock_port $port]
+}
+
+# Every gated net gets a tree of its own; the builder leaves any net that
+# is not listed as it is.
+set root_nets {}
+dict for {port roots} $clock_roots {
+  dict for {tree root} $roots { lappend root_nets [output_net $root] }
+}
+set gated_nets {}
+dict for {inst owners} [clock_tree_owners] {
+  if {[is_clock_gate [$inst getMaster]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [llength $root_nets] root nets, [llength $gated_nets] nets behind clock gates"
+
+puts "cts: [group_copies] cells joined their copy's bands with the roots"
+detailed_placement
+
+# ---------------------------------------------------------------- clock trees
+# The nets get no wider rule, to keep tracks for the signals. The hook adds
+# the skew and slew bounds and keeps the per-copy clock gates from being
+# copied, so each stays one of its copy's cells.
+proc build_clock_trees {nets} {
+  set ::clock_tree_nets $nets
+  estimate_parasitics -placement
+  if {![hook clock_tree]} {
+    clock_tree_synthesis \
+      -root_buf  $::clock_root_buffer \
+      -buf_list  $::clock_buffers \
+      -apply_ndr none \
+      -clk_nets  $nets
+  }
+}
+
+# A root's tree is balanced against the gated trees only if these stand
+# already, so the nets behind the gates are built first.
+build_clock_trees $gated_nets
+report_clock_cells "behind the gates"
+build_clock_trees $root_nets
+report_clock_cells "after the tree"
 
 puts "cts: [group_copies] cells joined their copy's bands after the tree"
+detailed_placement
+
+# ---------------------------------------------------------------- trees balanced to each other
+# Every data path crosses between copies through the voters, and in shift
+# mode the tester pulses clk and hclk on one edge, so every tree is delayed
+# to the latest copy of clk at the slow corner, where the gaps are widest.
+# Delay cells go in just ahead of the top of each tree, where each drives a
+# short wire; the root keeps the long wire from the port. Whole cells add
+# 0.15 ns or more at ss, so a cell that overshoots by more than the
+# tolerance is taken out again, a tree left short gets one more of the
+# fastest kind, and once the chains are legal their cells are sized from
+# the top back, in steps of a few tens of picoseconds.
+set balance_scene func_[lindex $corner_names 0]
+
+proc root_gap {port pins target} {
+  return [expr {$target - [mean_pin_latency $pins $port $::balance_scene]}]
+}
+
+proc delay_clock_root {port tree root pins target} {
+  set tops {}
+  foreach pin [get_pins -of_objects [get_nets [output_net $root]]] {
+    if {[get_property $pin direction] eq "input"} { lappend tops $pin }
+  }
+  set location [[$::block findInst [get_full_name [get_cells -of_objects [lindex $tops 0]]]] getLocation]
+  set place [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}]]
+
+  set gap [root_gap $port $pins $target]
+  set added {}
+  foreach cell $::clock_delay_cells {
+    while {$gap > $::clock_balance_tolerance} {
+      set delay [insert_buffer -load_pins $tops -buffer_cell $cell -location $place \
+        -buffer_name ${port}_delay_$tree -net_name ${port}_delay_$tree]
+      estimate_parasitics -placement
+      set left [root_gap $port $pins $target]
+      if {$left < -$::clock_balance_tolerance} {
+        remove_buffers $delay
+        estimate_parasitics -placement
+        break
+      }
+      lappend added [get_full_name $delay]
+      set gap $left
+    }
+  }
+  if {$gap > $::clock_balance_tolerance} {
+    set delay [insert_buffer -load_pins $tops -buffer_cell [lindex $::clock_delay_cells end] -location $place \
+      -buffer_name ${port}_delay_$tree -net_name ${port}_delay_$tree]
+    lappend added [get_full_name $delay]
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+proc trim_clock_root {port pins target cells} {
+  set gap [root_gap $port $pins $target]
+  set sized 0
+  foreach cell [lreverse $cells] {
+    if {abs($gap) <= $::clock_balance_tolerance} { break }
+    set best {}
+    foreach master $::clock_trim_cells {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set left [root_gap $port $pins $target]
+      if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $master $left] }
+    }
+    replace_cell $cell [lindex $best 0]
+    estimate_parasitics -placement
+    set gap [lindex $best 1]
+    incr sized
+  }
+  return [list $sized $gap]
+}
+
+estimate_parasitics -placement
+set clock_sinks [dict create]
+foreach port $clock_ports {
+  dict set clock_sinks $port [clock_sinks_by_copy $port]
+}
+set target 0.0
+foreach tree {a b c} {
+  set target [expr {max($target, [mean_pin_latency [dict get $clock_sinks clk $tree] clk $balance_scene])}]
+}
+
+set delay_cells [dict create]
+dict for {port roots} $clock_roots {
+  dict for {tree root} $roots {
+    dict set delay_cells $port $tree [delay_clock_root $port $tree $root [dict get $clock_sinks $port $tree] $target]
+  }
+}
+puts "cts: [group_copies] cells joined their copy's bands after balancing"
+detailed_placement
+
+estimate_parasitics -placement
+set fixed_cells {}
+dict for {port roots} $clock_roots {
+  dict for {tree root} $roots {
+    set pins  [dict get $clock_sinks $port $tree]
+    set added [dict get $delay_cells $port $tree]
+    lappend fixed_cells $root {*}$added
+    lassign [trim_clock_root $port $pins $target $added] sized gap
+    puts [format "cts: %s tree %s, %d delay cells, %d of them sized, %.3f ns short of %.3f ns" \
+      $port $tree [llength $added] $sized $gap $target]
+  }
+}
+
+# Later repairs would size or take out the roots and delay cells.
+foreach cell $fixed_cells { set_dont_touch [get_cells $cell] }
 detailed_placement
 global_connect
 

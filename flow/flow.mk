@@ -8,6 +8,7 @@ LAYOUT_VIEWS  := $(LAYOUT_DIR)/views
 LAYOUT_REPORT := $(LAYOUT_DIR)/reports
 LAYOUT_IMAGE  := $(LAYOUT_DIR)/layout_placed.png
 LIMITS        := signoff/$(DESIGN).limits.toml
+CLOCK_PORTS   := clk hclk
 
 # ---------------------------------------------------------------- reports
 .PHONY: layout-report
@@ -30,7 +31,7 @@ layout-checks: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
 	  --views $(LAYOUT_VIEWS) --config flow/config.tcl --limits $(LIMITS)
 	python3 scripts/check_separation.py $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS) \
-	  --report $(LAYOUT_DIR)/separation.rpt
+	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 check-cases: $(LAYOUT_DIR)/placed.def
@@ -110,7 +111,7 @@ routed-picture: $(FINAL_DEF)
 
 routed-checks: $(FINAL_DEF)
 	python3 scripts/check_separation.py $(FINAL_DEF) $(LAYOUT_VIEWS) \
-	  --report $(LAYOUT_DIR)/separation_routed.rpt
+	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation_routed.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(FINAL_DEF)
 
 # Slack and electrical checks alone, in a folder of their own, between layouts.

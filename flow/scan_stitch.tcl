@@ -204,9 +204,10 @@ foreach inst $order {
     } elseif {$root ne $previous_root} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect [output_net $previous Q]
-      set launch_clock [$previous findITerm CLK]
-      if {$launch_clock eq "NULL"} { set launch_clock [$previous findITerm CLK_N] }
-      [$latch findITerm GATE_N] connect [$launch_clock getNet]
+      # The latch belongs to no copy, so it is clocked at the port of the
+      # launching clock and never behind a copy's clock gate, which scan_en
+      # opens in shift mode anyway.
+      [$latch findITerm GATE_N] connect [port_net [lindex [split $previous_root :] 0]]
       set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $latch_net
       $scan_data connect $latch_net

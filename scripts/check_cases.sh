@@ -47,6 +47,12 @@ expect_failure separation_close_copies "copies a and b 4.60 um apart" \
 expect_pass separation_apart \
   python3 "$scripts/check_separation.py" "$root/tests/cases/separation_apart.def" "$views"
 
+# clock ownership
+expect_failure clock_shared_buffer "clock cell clock_leaf_1 (sky130_fd_sc_hd__clkbuf_4) drives a, b" \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/clock_shared_buffer.def" "$views" --clock-ports clk
+expect_pass clock_per_copy \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/clock_per_copy.def" "$views" --clock-ports clk
+
 # utilization report
 expect_failure utilization_unknown_cell "no LEF view of sky130_fd_sc_hd__nand2_9" \
   python3 "$scripts/report_utilization.py" "$views" "$root/tests/cases/utilization_unknown_cell.def"

@@ -2,10 +2,12 @@
 # ============================================================================
 # check_separation.py : distance between redundant copies on a layout
 # ============================================================================
-"""Measures every voted triple and every per-copy cell on a placed or routed DEF."""
+"""Measures every voted triple and every per-copy cell on a placed or routed DEF,
+and finds the copy that each cell of the clock trees serves."""
 
 import argparse
 import math
+import re
 import sys
 from collections import defaultdict
 
@@ -20,33 +22,45 @@ def box_distance(a, b):
     return math.hypot(dx, dy)
 
 
-def reset_tree(design, owner):
+class Netlist:
+    """Drivers and loads of every net, by the pin directions of the LEF."""
+
+    def __init__(self, design):
+        library = design.library
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.port_nets = set()
+        for net, terminals in design.nets.items():
+            for inst, pin in terminals:
+                if inst is None:
+                    self.port_nets.add(net)
+                    continue
+                component = design.components.get(inst)
+                if component is None:
+                    raise LayoutError(f"net {net} names a missing component {inst}")
+                direction = library.macro(component.master).pins.get(pin, {}).get("direction", "")
+                if direction == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+                elif direction == "INPUT":
+                    self.loads[net].append((inst, pin))
+
+        self.inputs_of = defaultdict(list)
+        self.outputs_of = defaultdict(list)
+        for net, (inst, pin) in self.drivers.items():
+            self.outputs_of[inst].append(net)
+        for net, terminals in self.loads.items():
+            for inst, pin in terminals:
+                self.inputs_of[inst].append(net)
+
+
+def reset_tree(design, netlist, owner):
     """Cells whose whole fan-out ends on reset pins of one copy's registers."""
     library = design.library
-    drivers = {}
-    loads = defaultdict(list)
-    port_nets = set()
-    for net, terminals in design.nets.items():
-        for inst, pin in terminals:
-            if inst is None:
-                port_nets.add(net)
-                continue
-            component = design.components.get(inst)
-            if component is None:
-                raise LayoutError(f"net {net} names a missing component {inst}")
-            direction = library.macro(component.master).pins.get(pin, {}).get("direction", "")
-            if direction == "OUTPUT":
-                drivers[net] = (inst, pin)
-            elif direction == "INPUT":
-                loads[net].append((inst, pin))
-
-    inputs_of = defaultdict(list)
-    outputs_of = defaultdict(list)
-    for net, (inst, pin) in drivers.items():
-        outputs_of[inst].append(net)
-    for net, terminals in loads.items():
-        for inst, pin in terminals:
-            inputs_of[inst].append(net)
+    drivers = netlist.drivers
+    loads = netlist.loads
+    port_nets = netlist.port_nets
+    inputs_of = netlist.inputs_of
+    outputs_of = netlist.outputs_of
 
     frontier = []
     for net, terminals in loads.items():
@@ -97,12 +111,86 @@ def reset_tree(design, owner):
     return candidates
 
 
+# ---------------------------------------------------------------- clock trees
+REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+"
+                      r"|dlygate4sd\d|dlymetal6s\ds)_\d+$")
+CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+SHARED = "shared"
+
+
+def clock_owners(design, netlist, ports, owner):
+    """Owners of the sinks below each cell of the clock trees, from the clock
+    ports down: copy letters, or 'shared' for a sink of no copy. Buffers,
+    inverters and delay cells pass the clock on, and clock gates from CLK.
+    Antenna diodes clock nothing and are no sinks."""
+    nets = []
+    for port in ports:
+        pin = design.pins.get(port)
+        if pin is None or pin.net is None:
+            raise LayoutError(f"no clock port {port} in {design.path}")
+        nets.append(pin.net)
+
+    order = []
+    reached = set()
+    index = 0
+    while index < len(nets):
+        net = nets[index]
+        index += 1
+        for inst, pin in netlist.loads[net]:
+            if inst in reached:
+                continue
+            master = design.components[inst].master
+            if REPEATER.match(master) or (CLOCK_GATE.match(master) and pin == "CLK"):
+                reached.add(inst)
+                order.append(inst)
+                nets.extend(netlist.outputs_of[inst])
+
+    # A cell is reached after its driver, so the reverse order sees every
+    # cell's loads before the cell.
+    owners = {}
+    for inst in reversed(order):
+        found = set()
+        for net in netlist.outputs_of[inst]:
+            if net in netlist.port_nets:
+                found.add(SHARED)
+            for load, pin in netlist.loads[net]:
+                if design.library.macro(design.components[load].master).cls == "CORE ANTENNACELL":
+                    continue
+                if load in owners:
+                    found |= owners[load]
+                else:
+                    found.add(owner.get(load) or SHARED)
+        owners[inst] = found
+    return owners
+
+
+def closest_across_copies(design, cells):
+    """Nearest pair of cells that serve different copies."""
+    best = (math.inf, None, None)
+    items = sorted(cells.items(), key=lambda item: design.components[item[0]].box[0])
+    units = design.units
+    for first, (name, letter) in enumerate(items):
+        box = design.components[name].box
+        for other, other_letter in items[first + 1:]:
+            other_box = design.components[other].box
+            if (other_box[0] - box[2]) / units >= best[0]:
+                break
+            if other_letter == letter:
+                continue
+            distance = box_distance(box, other_box) / units
+            if distance < best[0]:
+                best = (distance, name, other)
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("views_dir")
     parser.add_argument("--minimum", type=float, default=10.0)
     parser.add_argument("--report")
+    parser.add_argument("--clock-ports", nargs="+", default=[],
+                        help="ports whose clock trees must serve one copy a cell")
     args = parser.parse_args()
 
     try:
@@ -116,9 +204,25 @@ def main():
             letter = copy_of_name(name)
             if letter:
                 owner[name] = letter
-        tree = reset_tree(design, owner)
+        netlist = Netlist(design)
+        tree = reset_tree(design, netlist, owner)
         per_copy = dict(owner)
         per_copy.update(tree)
+
+        # Clock cells that serve one copy are separated like its other cells
+        clock = clock_owners(design, netlist, args.clock_ports, per_copy)
+        clock_cells = {}
+        shared_clock = []
+        mixed_clock = []
+        for name, found in clock.items():
+            if len(found) > 1:
+                mixed_clock.append(name)
+            elif found == {SHARED}:
+                shared_clock.append(name)
+            elif found:
+                clock_cells[name] = next(iter(found))
+        for name, letter in clock_cells.items():
+            per_copy.setdefault(name, letter)
 
         unplaced = [n for n in per_copy if design.components[n].status == "UNPLACED"]
         if unplaced:
@@ -173,6 +277,12 @@ def main():
         for distance, name, other in sorted(close_pairs)[:50]:
             failures.append(f"cells {name} ({per_copy[name]}) and {other} ({per_copy[other]}) {distance:.2f} um apart")
 
+        closest_clock = closest_across_copies(design, clock_cells)
+        clock_failures = []
+        for name in sorted(mixed_clock)[:50]:
+            found = ", ".join(sorted(clock[name]))
+            clock_failures.append(f"clock cell {name} ({design.components[name].master}) drives {found}")
+
     except (LayoutError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"CHECK FAIL separation: cannot run: {error}")
         return 1
@@ -189,16 +299,47 @@ def main():
         f"closest copies    {worst_cell[0]:.2f} um ({worst_cell[1]} and {worst_cell[2]})",
         f"close pairs       {len(close_pairs)}",
     ]
+    if args.clock_ports:
+        repeaters = defaultdict(int)
+        gates = defaultdict(int)
+        for name, letter in list(clock_cells.items()) + [(name, SHARED) for name in shared_clock]:
+            if CLOCK_GATE.match(design.components[name].master):
+                gates[letter] += 1
+            else:
+                repeaters[letter] += 1
+        built = any(not CLOCK_GATE.match(design.components[name].master) for name in clock)
+        lines += [
+            f"clock ports       {', '.join(args.clock_ports)}",
+            f"clock trees       {'built' if built else 'none yet, the ports drive their sinks and gates directly'}",
+        ]
+        for letter in ("a", "b", "c", SHARED):
+            lines.append(f"clock cells {letter:<6}{repeaters[letter]:>6} buffers, inverters and delay cells,"
+                         f" {gates[letter]} clock gates")
+        if closest_clock[1] is None:
+            lines.append("closest clocks    no clock cells of two copies")
+        else:
+            lines.append(f"closest clocks    {closest_clock[0]:.2f} um ({closest_clock[1]} and {closest_clock[2]})")
+        lines.append(f"mixed clock cells {len(mixed_clock)}")
     lines += failures[:100]
+    lines += clock_failures
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    status = 0
     if failures:
         print(f"CHECK FAIL separation: {len(failures)} findings under {args.minimum:.2f} um or incomplete")
-        return 1
-    print("CHECK PASS separation")
-    return 0
+        status = 1
+    else:
+        print("CHECK PASS separation")
+    if args.clock_ports:
+        if mixed_clock:
+            print(f"CHECK FAIL clock ownership: {len(mixed_clock)} clock cells drive sinks of more than one copy"
+                  " or of a copy and no copy")
+            status = 1
+        else:
+            print("CHECK PASS clock ownership")
+    return status
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : insertion delay, skew and sink slew per clock
+# clock_report.tcl : insertion delay, skew and slew per clock and copy
 # ============================================================================
 # Sourced by a layout stage once its timing is loaded, or run alone from the
 # project's root with CLOCK_REPORT_STAGE set to a saved stage (cts, final).
@@ -43,19 +43,37 @@ proc clock_pin_arrival {pin scene clock} {
   return {}
 }
 
-# Mean late arrival at the clock's registers, SRAMs and gates left out.
-proc mean_register_latency {clock scene} {
+proc mean_pin_latency {pins clock scene} {
   set sum 0.0
   set count 0
-  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-    if {[clock_sink_kind $pin] ne "register"} { continue }
+  foreach pin $pins {
     set arrival [clock_pin_arrival $pin $scene $clock]
     if {$arrival eq ""} { continue }
     set sum [expr {$sum + [lindex $arrival 1]}]
     incr count
   }
-  if {$count == 0} { error "no registers clocked by $clock" }
+  if {$count == 0} { error "no arrival of $clock at [llength $pins] pins" }
   return [expr {$sum / $count}]
+}
+
+# ---------------------------------------------------------------- copies
+# A sink belongs to the copy in its cell's name; SRAM pins and lockup
+# latches belong to none and hang on the shared tree.
+set clock_trees {a b c shared}
+
+proc clock_pin_copy {pin} {
+  set letter [copy_of_name [get_full_name [get_cells -of_objects $pin]]]
+  return [expr {$letter eq "" ? "shared" : $letter}]
+}
+
+# Register and SRAM clock pins of one clock, by tree
+proc clock_sinks_by_copy {clock} {
+  set sinks [dict create]
+  foreach tree $::clock_trees { dict set sinks $tree {} }
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    dict lappend sinks [clock_pin_copy $pin] $pin
+  }
+  return $sinks
 }
 
 proc clock_summary {values} {
@@ -73,21 +91,24 @@ proc clock_summary {values} {
 # wider than the skew between registers that a path joins.
 proc report_clock_insertion {file_name {mode func} {clocks {clk hclk}}} {
   set out [open $file_name w]
-  puts $out [format "%-6s %-14s %-9s %6s %9s %9s %9s" clock corner sinks count min_ns max_ns mean_ns]
+  puts $out [format "%-6s %-14s %-11s %6s %9s %9s %9s" clock corner sinks count min_ns max_ns mean_ns]
   set summary {}
   foreach clock $clocks {
     set pins [concat [get_pins -quiet [all_registers -clock $clock -clock_pins]] [clock_gate_pins]]
     foreach corner $::corner_names {
       set scene ${mode}_$corner
       set late [dict create register {} sram {} gate {}]
-      set slews {}
+      set tree_late [dict create]
+      foreach tree $::clock_trees { dict set tree_late $tree {} }
       foreach pin $pins {
         set arrival [clock_pin_arrival $pin $scene $clock]
         if {$arrival eq ""} { continue }
-        dict lappend late [clock_sink_kind $pin] [lindex $arrival 1]
+        set kind [clock_sink_kind $pin]
+        dict lappend late $kind [lindex $arrival 1]
+        if {$kind ne "gate"} { dict lappend tree_late [clock_pin_copy $pin] [lindex $arrival 1] }
       }
       foreach kind {register sram gate} {
-        puts $out [format "%-6s %-14s %-9s %s" $clock $corner $kind [clock_summary [dict get $late $kind]]]
+        puts $out [format "%-6s %-14s %-11s %s" $clock $corner $kind [clock_summary [dict get $late $kind]]]
       }
       set sinks [concat [dict get $late register] [dict get $late sram]]
       if {[llength $sinks] > 0} {
@@ -99,10 +120,43 @@ proc report_clock_insertion {file_name {mode func} {clocks {clk hclk}}} {
           set srams [dict get $late sram]
           set sram_offset [format %.3f [expr {[tcl::mathop::+ {*}$srams] / [llength $srams] - $mean}]]
         }
-        puts $out [format "%-6s %-14s %-9s skew %.3f ns, SRAM mean less register mean %s ns" \
+        puts $out [format "%-6s %-14s %-11s skew %.3f ns, SRAM mean less register mean %s ns" \
           $clock $corner all $skew $sram_offset]
         lappend summary [format "clock report: %s %s skew %.3f ns, insertion %.3f to %.3f ns" \
           $clock $corner $skew [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+      }
+
+      # One tree per copy and a shared one. Skew between copies spans the
+      # registers and SRAM pins of all three copies, since voters join them.
+      set means {}
+      set skews {}
+      set copy_means {}
+      set copy_sinks {}
+      foreach tree $::clock_trees {
+        set values [dict get $tree_late $tree]
+        puts $out [format "%-6s %-14s %-11s %s" $clock $corner "tree $tree" [clock_summary $values]]
+        if {[llength $values] == 0} {
+          lappend means -
+          lappend skews -
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend means [format %.3f $mean]
+        lappend skews [format %.3f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+        if {$tree ne "shared"} {
+          lappend copy_means $mean
+          lappend copy_sinks {*}$values
+        }
+      }
+      if {[llength $copy_means] > 0} {
+        set spread [expr {[tcl::mathfunc::max {*}$copy_means] - [tcl::mathfunc::min {*}$copy_means]}]
+        set across [expr {[tcl::mathfunc::max {*}$copy_sinks] - [tcl::mathfunc::min {*}$copy_sinks]}]
+        puts $out [format "%-6s %-14s %-11s means of the copies %.3f ns apart, skew across copies %.3f ns" \
+          $clock $corner copies $spread $across]
+        lappend summary [format "clock report: %s %s trees %s mean %s ns, skew %s ns" \
+          $clock $corner [join $::clock_trees /] [join $means /] [join $skews /]]
+        lappend summary [format "clock report: %s %s copies' means %.3f ns apart, skew across copies %.3f ns" \
+          $clock $corner $spread $across]
       }
     }
   }
@@ -190,6 +244,7 @@ proc report_stage_timing {stage} {
 if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
   set stage $::env(CLOCK_REPORT_STAGE)
   source [file join [file dirname [info script]] .. flow config.tcl]
+  source $flow_dir/copies.tcl
   read_corner_views
   read_db $results_dir/$stage.odb
   set ::clock_tree_built 1
