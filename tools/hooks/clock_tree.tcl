@@ -11,4 +11,5 @@ clock_tree_synthesis \
   -max_skew       $clock_max_skew \
   -max_sink_slew  $clock_max_sink_slew \
   -apply_ndr      none \
-  -no_gate_clones
+  -no_gate_clones \
+  -clk_nets       $clock_tree_nets
