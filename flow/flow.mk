@@ -117,3 +117,27 @@ routed-checks: $(FINAL_DEF)
 # Slack and electrical checks alone, in a folder of their own, between layouts.
 slack-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff-slack
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, abstract LEF, a Liberty view for each corner (one session each),
+# netlist, parasitics and the constraints of both modes.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/view.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run-router,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log); \
+	done
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FINAL_DEF:.def=.v) $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FINAL_DEF:.def=.spef) $(HANDOFF_DIR)/$(DESIGN).spef
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	rm $(HANDOFF_DIR)/view.sdc
+	for corner in $(HANDOFF_CORNERS); do test -s $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; done
+	test -s $(HANDOFF_DIR)/$(DESIGN).lef
+	ls -l $(HANDOFF_DIR)
+
