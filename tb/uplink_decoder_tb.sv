@@ -701,9 +701,11 @@ module uplink_decoder_tb;
       fail("uncorrectable_error high with no uncorrectable frame delivered");
   endfunction
 
+  // In shift mode the outputs carry scan data, so they are checked only with
+  // scan_mode low.
   always @(posedge clk) begin
     cycle++;
-    if (output_checks) begin
+    if (output_checks && !scan_mode) begin
       check_aggregator();
       check_uncorrectable_pin();
     end
