@@ -234,8 +234,11 @@ given for each.
        tree's cells fenced into its copy's bands, and a fourth tree for the
        SRAMs and lockup latches (specification, sections 8 and 15). The
        separation check fails on any clock cell that drives two copies.
-     - Copy-separation check with clock ownership on the routed layout
-       (planned, next layout run).
+     - Copy-separation check with clock ownership on the placed and routed
+       layout of run route-08 (done): no clock cell serves two copies, and
+       clock cells of different copies stand at least 10.88 um apart. The
+       same check finds 1,251 shared clock cells in the one-tree layout of
+       run signoff-02.
    * - S2
      - A constant payload whose scrambled bits hold a copy of the sync gives
        the same copy in every frame. A lane enabled just after a true header

@@ -553,10 +553,11 @@ Change                                      Reason
 Header lock checks the counter (3.1)        Second review, finding S2
 AHB crossing registers without reset (9)    Second review, finding S3
 Unit reset release registers (9)            Recovery checks in run route-06
+Unit resets held by ``scan_en`` in shift    ``rst_n`` bound in run route-08
 =========================================== ===================================
 
-With them, synthesis counts 73,027 cells, 22,833 flip-flops and 950,060 um2
-of standard cells (run route-07), and the frozen outline gives 43.23%
+With them, synthesis counts 72,802 cells, 22,833 flip-flops and 945,468 um2
+of standard cells (run route-08), and the frozen outline gives 43.16%
 utilization at the floorplan.
 
 14.2 Macros

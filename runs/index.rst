@@ -32,11 +32,12 @@ route-05          routed         +0.325     0      +0.079     9,447 (none on raw
 eco-01            routed, ECO    +0.325     0      +0.077     n/a                         0      2,926,195 um2 (47 %)
 route-06          global route   -1.052     -4.12  +0.106     5,884 (none on raw)         n/a    2,925,532 um2 (47 %)
 route-07          routed, ECO    +0.376     0      +0.092     6,318 (none on raw)         0      2,920,795 um2 (47 %)
+route-08          routed, ECO    +0.007     0      +0.072     5,253 (none on raw)         0      2,988,791 um2 (48 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
 that of 72,497 cells, place-06 and the runs from cts-01 to route-06 that of
-71,840 cells, and route-07 that of 73,027 cells.
+71,840 cells, route-07 that of 73,027 cells, and route-08 that of 72,802 cells.
 
 From cts-01 on, slack is the worst over the func and shift modes at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with propagated clocks: on
@@ -58,3 +59,14 @@ route-06 was the build of ``make signoff`` from a clean checkout, which
 stopped at the routing gate on the reset recovery checks. route-07 carries
 the RTL changes that followed it. The sign-off command's slack, electrical
 and crossing checks passed on route-07 (+0.516 ns setup, +0.055 ns hold).
+
+route-08 has one clock tree per copy. Its setup margin is 0.37 ns smaller
+than route-07's, because voted paths between copies no longer share a clock
+path (record route-08).
+
+signoff-02 is ``make signoff`` from a clean checkout of commit ``e28d4b1``,
+the flow of route-07. It passed 26 checks, among them slack (+0.871 ns setup,
++0.087 ns hold), LVS, IR drop (0.468 %) and the kit's DRC deck with no
+marker, and failed coverage (a compiler fault in the coverage build) and one
+gate-level run (a bench check of outputs in shift mode, since mended).
+
