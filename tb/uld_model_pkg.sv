@@ -1,8 +1,6 @@
 // ============================================================================
 // uld_model_pkg.sv : uplink decoder reference model
 // ============================================================================
-// The testbench's own code is left out of coverage, which measures the RTL.
-// verilator coverage_off
 package uld_model_pkg;
 
   timeunit 1ns;
