@@ -70,3 +70,9 @@ the flow of route-07. It passed 26 checks, among them slack (+0.871 ns setup,
 marker, and failed coverage (a compiler fault in the coverage build) and one
 gate-level run (a bench check of outputs in shift mode, since mended).
 
+signoff-03 is the whole sign-off of route-08, in the working build of commit
+``c8d8119``: ``SIGNOFF PASS`` with 29 checks passed, setup +0.124 ns, hold
++0.081 ns, IR drop 0.468 %, LVS and the kit's DRC deck clean. Its figures are
+recorded in ``runs/signoff.csv``, which the sign-off command writes with
+``--record``.
+
