@@ -11,57 +11,81 @@ outside the SRAMs is triplicated and voted, and the three copies of every
 voted flop stand at least 10 um apart. Configuration, status and the error
 counters sit behind AHB-Lite on a 40 MHz clock of their own.
 
-![Routed layout, run eco-01](doc/layout_routed.png)
+![Routed layout, run route-08](doc/layout_routed.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest result.
-Layout figures come from run route-05 and its ECO eco-01 (commits `1a4e1b3`
-and `cc48247`), and the sign-off figures from the full sign-off run
-signoff-01 on route-05 (commit `71bd3c1`). The block is not signed off.
+Layout figures come from run route-08 (commit `0f988b7`, one clock tree per
+copy). The sign-off figures come from signoff-03, the full sign-off run of
+that layout, and where marked from signoff-02, the full `make signoff` of
+commit `e28d4b1` from a clean checkout (the flow of route-07, one clock tree
+for all copies). The layout of route-08 is signed off (signoff-03).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV | +0.446 ns | sign-off slack, signoff-01 and eco-01 |
-| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.073 ns | sign-off slack, signoff-01 and eco-01 |
-| Frame interval, four full lanes | <= 8.0 cycles | 8.0, no frame dropped | run test=workload, signoff-01 |
-| Size | about 36,000 cells planned | 71,840 cells synthesized (plan corrected, specification section 13) | synthesis, run place-06 |
-| Utilization | 43% | 42.98% at floorplan, 46.96% routed | place-06, route-05 |
-| Die aspect ratio | 3.96 to 4.04 | 4.002 (5043.44 x 1260.32 um) | run place-06 |
-| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | run place-06 |
-| Copy separation | >= 10 um | 10.88 um on the routed layout, 7,822 triples | copy-separation check, eco-01 |
-| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.47% VDD, 0.47% VSS (estimate, typical SRAM view) | sign-off ir, signoff-01 |
-| Router DRC markers, antennas | 0 | 0 and 0 | route-05, eco-01 |
-| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-01 |
-| DRC, kit deck | clean | no verdict: the deck was still running at line 537 of 912 after 80 minutes | sign-off drc, signoff-01 |
-| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-01 |
+| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV | +0.124 ns (func, ss) | sign-off slack, signoff-03 |
+| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.081 ns (ff) | sign-off slack, signoff-03 |
+| Frame interval, four full lanes | <= 8.0 cycles | 7.997, no frame dropped | run test=workload, signoff-03 |
+| Size | about 36,000 cells planned | 72,802 cells synthesized (plan corrected, specification section 13) | synthesis, route-08 |
+| Utilization | 43% | 43.16% at floorplan, 47.97% routed | route-08 |
+| Die aspect ratio | 3.96 to 4.04 | 4.002 (5043.44 x 1260.32 um) | frozen outline |
+| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals |
+| Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, route-08 |
+| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.467% VDD, 0.468% VSS (8.42 mV; estimate, typical SRAM view) | sign-off ir, signoff-03 |
+| Router DRC markers, antennas | 0 | 0 and 0 | route-08 |
+| DRC, kit deck | clean | 0 markers from 236 rules (density not checked) | sign-off drc, signoff-03 and signoff-02 |
+| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-03 |
+| Coverage, lines and branches | >= 90% | 98.80% and 98.34% | sign-off coverage, CI run of commit `44e3021` |
+| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing |
 
 ## Status
 
-Revision A is routed at full size and has had one full sign-off run
-(signoff-01, on route-05 before its ECO; record in `runs/signoff-01.rst`).
-These items failed there and are mended since, without a new full run:
+Revision A passed the whole sign-off: `SIGNOFF PASS` with 29 checks passed
+and none pending, in run signoff-03 on the layout of route-08 (record
+`runs/signoff-03.rst`). That run was made in the working build of commit
+`c8d8119`, not from a clean checkout. The last clean `make signoff` is
+signoff-02, of commit `e28d4b1` with one clock tree for all copies, which
+passed 26 checks and failed coverage and one gate-level run, both mended
+since. The setup margin at the slow corner is 0.124 ns, 1% of the period.
+The pending list (`signoff/pending`) is empty.
 
-| Check | Failure | Mend |
-|---|---|---|
-| electrical | 17 `agg_data` outputs had no buffer | ECO eco-01; slack and electrical pass 19 of 19 on it |
-| structure | `htrans[0]` unread | listed as unread by design in the sign-off configuration |
-| rtl | `hresetn` declared a synchronous reset | declared asynchronous in `design.json` |
-| crossings | scan chain 7 ended on an `hclk` register | stitching changed; not yet laid out and routed |
+Revision A's RTL changed after the freeze for the findings of a second review
+of the plan (header lock checks the frame counter, the AHB crossing keeps its
+request over `hresetn`) and for the reset recovery of run route-06 (each unit
+releases its reset from a register of its own). Each clock now has one tree
+per copy (record route-08), which costs about 0.37 ns of setup against the
+single tree, because paths between copies share no clock cell. The level is
+flat, so flat timing across a hierarchy does not apply. IR-drop and timing
+figures that involve the SRAMs rest on the macro's typical view and are
+estimates. The drop is fed over every met4 pin shape of the block, so the
+chip's own share of the 3% comes on top of it.
 
-The mutant check now catches 28 of 30 mutants over all modules and 20 of 20
-in control logic (bars 26 and 14), and coverage reaches 98.7% of lines and
-98.3% of branches (commit `c35b391`, checks run alone). The scan-chain
-crossing stays on the pending list (`signoff/pending`) until the next layout,
-so the block is not signed off. IR-drop and timing figures that involve the SRAMs rest on the
-macro's typical view alone and are estimates. The level is flat, so flat
-timing across a hierarchy does not apply.
+Known weaknesses, found by reasoning or by the runs, and not mended:
+
+- Mutants that survive: bit 2 of the registers' settle counter (the start of
+  mismatch counting), copy C of the request synchronizer stuck at 0 (masked by
+  the vote), and copy C's first reset-synchronizer stage without reset (which
+  releases that copy one cycle early, inside the settle window).
+- Six RTL points are not covered: the AHB slave's core-reset exit while a
+  transfer waits for the acknowledge, and five branches of the
+  read-modify-write engine and Chien search (`coverage/uncovered.txt`).
+- A tag entry is repaired only when the background rewrite reaches it, up to
+  64 idle cycles later, so a second upset in another copy of that entry in
+  the meantime outvotes the good copy.
+- An upset in the frame buffer's port 1 capture registers keeps its mismatch
+  flag high until those registers reload.
+- The placer draws the lane logic towards the centre of the die (layout
+  picture), and the wire from the `clk` pin to the three root buffers is
+  single.
+- CI took 22 minutes on a loaded machine, against an aim of 20.
 
 ## RTL freeze
 
-The RTL is frozen at commit `18c01d6`, with the outline of run place-06
-(specification section 14.1). A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit `18c01d6`, with the outline of run place-06
+(specification section 14.1). The changes since, each with its reason, are
+listed in section 14.1 of the specification (commits `9a43763` and
+`e1bfbc7`). The outline and pins are unchanged.
 
 ## Layout of the repository
 
@@ -72,7 +96,7 @@ report, a review or a failing test.
 | `model/` | Murphi models of the frame buffer's port ordering (`make model`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Floorplan, grid, scan, placement and later stages |
-| `checks/`, `scripts/` | The project's own checks of the placed layout |
+| `checks/`, `scripts/` | The project's own checks of the placed and routed layout |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Table and records of the layout runs |
@@ -97,3 +121,10 @@ endpoints, illegal macros and open supply pins, the equivalence proof of the
 placed netlist against the RTL, the early sign-off on the placed DEF, and the
 floorplan, scan and copy-separation checks. `.ci/run` installs what is missing
 and calls it.
+
+`make signoff` rebuilds everything from a clean checkout to the GDS, ECO
+included, and runs the sign-off command and the project's own checks (scan
+flush, four-state reset run, separation and clock ownership, utilization,
+skew and insertion delay, floorplan). `make handoff` writes the views for chip
+integration into `build/handoff`: GDS, abstract LEF, a Liberty view for each
+corner, netlist, parasitics and the SDC of both modes.
