@@ -78,7 +78,8 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
 - The placer draws the lane logic towards the centre of the die (layout
   picture), and the wire from the `clk` pin to the three root buffers is
   single.
-- CI took 22 minutes on a loaded machine, against an aim of 20.
+- CI took 20 to 22 minutes on a loaded machine (checkouts of `44e3021` and
+  `ccd5d84`), against an aim of 20.
 
 ## RTL freeze
 
