@@ -96,3 +96,11 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 3.96
 max    = 4.04
+
+# outline frozen at RTL freeze: 43 % utilization of the base netlist,
+# 5043.44 x 1260.32 um; both revisions keep it
+
+[[goal]]
+figure = "die_area_um2"
+min    = 6356000
+max    = 6356700
