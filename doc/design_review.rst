@@ -123,7 +123,8 @@ Section numbers refer to the specification.
      - No change of method. Utilization is the placer's and the sign-off
        command's reading (cells, taps and macros over the core). Rotated
        macros would put their met4 pins on their sides and were not taken. The
-       reading and revision B's expected figure are stated (section 14.1).
+       reading is stated in section 14.1 and revision B's expected figure in
+       section 16.6.
      - Utilization script at the floorplan and after placement in run
        place-05 (done). Utilization script on the routed database of eco-01
        (done) and of revision B (planned).
@@ -294,3 +295,90 @@ given for each.
        consecutive misses before a return to HUNT, and frames dropped on a
        full buffer (specification, section 16).
      - Run test=sequence of revision B (planned, specification section 17).
+
+5 Findings of the review of revision B
+======================================
+
+Revision B changes the architecture, so its rules (specification, section 16)
+had a review of their own against the requirements, independent of their
+writing, which worked concrete cases through them. The cases were found by
+reading the requirements and the specification, and nothing was run. Each is
+settled by a rule of section 16 and covered by a case of the planned run
+test=sequence, whose cases are listed in section 17 of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - ``LOCK_CONFIRM`` 1, ``SEQ_MISS_LIMIT`` 1, and a constant payload with
+       a copy of the sync 100 bits after the true header. The lane locks on
+       the copy, the next copy is repeated, and the lane goes to HUNT but
+       still accepts that frame. A search resumed after the copy's sync
+       locks on the true header inside the accepted frame, and one resumed
+       after the frame locks on the copy again, for ever.
+     - Serious
+     - The header whose miss reaches ``SEQ_MISS_LIMIT`` is refused. Its
+       outcome and the return are counted, it is neither received nor
+       dropped, and the search resumes after its sync, as after a failed
+       confirmation (section 16.3).
+     - Run test=sequence, case copy_lock (planned).
+   * - B2
+     - The run of misses was not defined in full. A re-lock that kept an old
+       run returned to HUNT on one counter error. After 20 misses with
+       ``SEQ_MISS_LIMIT`` 0, a limit of 6 gave three outcomes for a
+       saturating, a wrapping and a held count. A header position without
+       sync between two misses could skip or end the run.
+     - Moderate
+     - A 4-bit run count, saturating at 15, that counts while the limit is
+       0. It is cleared on entry to LOCKED, on lane enable and by a header
+       in sequence, and holds at positions without sync. After each miss
+       that adds one it is compared with the limit (``>=``), and a limit
+       of 0 never returns the lane (section 16.3).
+     - Run test=sequence, case run (planned).
+   * - B3
+     - ``MISS_LIMIT`` 3, ``SEQ_MISS_LIMIT`` 1, locked with E at 10. Header
+       10 has a sync bit error and is tolerated unchecked, so header 11 is
+       lost and drops lock. If L took the counter at the position without
+       sync, header 11 would be in sequence instead, so the rules gave two
+       readings and two tags.
+     - Moderate
+     - E and L change only at checked headers. A lost outcome whose d
+       equals the number of positions without sync since the last checked
+       header is flagged and counted, but leaves the run unchanged
+       (section 16.2).
+     - Run test=sequence, case sync_error (planned).
+   * - B4
+     - Three flags per slot take 2,304 flip-flops over 64 slots, four
+       lanes and three copies, 10.1% of revision A's 22,833. With 576 for
+       twelve 16-bit counters and 144 for E and the run, revision B adds
+       about 13% to the flip-flops and reaches about 45.5% utilization in
+       the frozen core.
+     - Moderate
+     - One 2-bit outcome code per slot, stored in the tag entry and
+       decoded to tag bits 34 to 32 at the readout (section 16.4). The
+       codes take 1,536 flip-flops. Revision B is estimated at 2,556 added
+       flip-flops (11.2%) and about 45.1% utilization at the floorplan,
+       until its synthesis replaces the estimate (section 16.6).
+     - Run test=sequence, case codes (planned). Synthesis count of
+       revision B against section 16.6 (planned).
+   * - B5
+     - ``COUNTER_CLEAR`` did not name the new counters. After misses, bit 1
+       is written and ``SEQ_LOST[0]`` read, and both 0 and the old count
+       fit. The word at ``0x30C + 16n`` had no response.
+     - Minor
+     - Bit 1 clears the sequence counters with the lane counters, and bit
+       0 leaves them. ``0x30C + 16n`` is outside the map and ends with
+       ERROR, like ``0x21C + 32n`` (sections 10.2 and 16.5).
+     - Run test=sequence, case clear (planned).
+
+Rule 3 of the sequence check moves E on for a repeated counter, so a true
+duplicate that takes the place of a frame hides that frame's loss. Counters 8,
+9, 9, 11 and 12 flag only the second 9, and no loss. This is stated as a known
+limit of revision B (specification, section 16.1) and is checked as such by
+case examples of the sequence run (planned).

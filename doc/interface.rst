@@ -184,7 +184,9 @@ Register                Behaviour
 ``LOCK_CFG``            A new value is used at each lane's next header position.
                         A count already reached is compared with the new limit,
                         so a lowered LOCK_CONFIRM or MISS_LIMIT acts at the next
-                        header.
+                        header. In revision B, a SEQ_MISS_LIMIT set at or below
+                        the run of misses already reached acts at the next
+                        miss (specification, section 16.3).
 ``STATUS``              LANE_LOCKED and BUFFER_READY follow the lanes a few core
                         cycles late. Writing 1 to bit 8 clears UNCORRECTABLE and
                         writing 0 leaves it. Other bits ignore writes.
@@ -221,7 +223,8 @@ Counter                Event
                        later by a lane disable has been counted and never leaves.
 ``FRAMES_DROPPED``     A frame dropped because no slot was free, or because
                        ``STATUS.BUFFER_READY`` was not yet set.
-``SYNC_LOSSES``        LOCKED to HUNT after MISS_LIMIT misses. A lane disable is
+``SYNC_LOSSES``        LOCKED to HUNT after MISS_LIMIT misses, or in revision B
+                       after SEQ_MISS_LIMIT sequence misses. A lane disable is
                        not counted.
 ``BCH_CORRECTED``      Bits corrected by the BCH decoder, added when the frame's
                        corrections are complete.
@@ -237,6 +240,11 @@ Counter                Event
                        counts it again on every pass until the slot
                        is rewritten, so one upset can count many times while
                        traffic is low.
+``SEQ_LOST``           Revision B. A header checked in LOCKED with the outcome
+                       lost (specification, section 16), whether its frame is
+                       accepted, dropped or refused.
+``SEQ_REPEATED``       As ``SEQ_LOST``, for the outcome repeated.
+``SEQ_OUT_OF_ORDER``   As ``SEQ_LOST``, for the outcome out of order.
 =====================  ============================================================
 
 6 Requests that meet
@@ -354,6 +362,12 @@ disabled. The remaining cases are given below.
    * - Header before ``BUFFER_READY``
      - The frame is dropped and counted in
        ``FRAMES_DROPPED``.
+   * - Header whose sequence miss reaches
+       SEQ_MISS_LIMIT (revision B)
+     - The frame is refused and counted in
+       neither ``FRAMES_RECEIVED`` nor
+       ``FRAMES_DROPPED``. ``SYNC_LOSSES`` counts
+       one and LANE_LOCKED falls.
 
 6.4 Upset injection in traffic
 ------------------------------

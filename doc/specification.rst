@@ -137,7 +137,9 @@ Tag bits    Width   Content
 45:38       8       Frame counter as received
 37:36       2       Bits corrected by the BCH decoder (0 to 3)
 35          1       Uncorrectable
-34:0        35      Reserved, 0 in revision A
+34:32       3       Sequence outcome in revision B (section 16.4), 0 in
+                    revision A
+31:0        32      Reserved, 0
 =========== ======= ====================================================
 
 The beats are given below. ``agg_last`` is high with beat 3 only.
@@ -416,32 +418,39 @@ while it crosses to the core domain.
 --------
 
 The register map is given below. Counters are 16 bits wide, read in bits 15
-to 0, and stop at ``16'hFFFF``.
+to 0, and stop at ``16'hFFFF``. Revision B adds the field and the counters
+marked for it. In revision A, bits 15 to 12 of ``LOCK_CFG`` read 0 and the
+addresses from ``0x300`` are outside the map. Every address not listed, such as
+``0x21C + 32n`` and ``0x30C + 16n``, is outside the map (section 10.1).
 
-================ ====================== ====== =====================================================
-Address          Name                   Access Fields
-================ ====================== ====== =====================================================
-``0x000``        ``ID``                 RO     ``32'h554C_4441``
-``0x004``        ``CTRL``               RW     [3:0] LANE_EN (reset ``4'hF``), [4] SCRUB_EN (reset 1)
-``0x008``        ``LOCK_CFG``           RW     [3:0] LOCK_CONFIRM (reset 2), [11:8] MISS_LIMIT (reset 3)
-``0x00C``        ``STATUS``             RO/W1C [3:0] LANE_LOCKED, [7:4] BUFFER_READY,
-                                               [8] UNCORRECTABLE (write 1 to clear)
-``0x010``        ``COUNTER_CLEAR``      WO     [0] clear the mismatch counters, [1] clear the lane
-                                               counters; reads 0
-``0x014``        ``INJECT_RESET``       RW     [4:0] UNIT, [6:5] COPY, [31] FIRE (reads 0)
-``0x018``        ``INJECT_SRAM``        RW     [1:0] LANE, [6:2] BIT0, [11:7] BIT1, [12] TWO_BITS,
-                                               [31] ARM
-``0x100 + 4u``   ``MISMATCH[u]``        RO     Vote-mismatch count of unit u, u = 0 to 21
-``0x200 + 32n``  ``FRAMES_RECEIVED[n]`` RO     Frames of lane n accepted
-``0x204 + 32n``  ``FRAMES_DROPPED[n]``  RO     Frames of lane n dropped for want of a slot
-``0x208 + 32n``  ``SYNC_LOSSES[n]``     RO     Losses of lock of lane n
-``0x20C + 32n``  ``BCH_CORRECTED[n]``   RO     Bits corrected by the BCH decoder in lane n
-``0x210 + 32n``  ``BCH_FAILED[n]``      RO     Frames of lane n that the BCH decoder could not
-                                               correct
-``0x214 + 32n``  ``SECDED_SINGLE[n]``   RO     Single errors corrected in lane n's SRAMs (engine,
-                                               scrubber and readout)
-``0x218 + 32n``  ``SECDED_DOUBLE[n]``   RO     Double errors found in lane n's SRAMs
-================ ====================== ====== =====================================================
+================ ========================= ====== =====================================================
+Address          Name                      Access Fields
+================ ========================= ====== =====================================================
+``0x000``        ``ID``                    RO     ``32'h554C_4441``
+``0x004``        ``CTRL``                  RW     [3:0] LANE_EN (reset ``4'hF``), [4] SCRUB_EN (reset 1)
+``0x008``        ``LOCK_CFG``              RW     [3:0] LOCK_CONFIRM (reset 2), [11:8] MISS_LIMIT (reset 3),
+                                                  [15:12] SEQ_MISS_LIMIT (reset 0, revision B)
+``0x00C``        ``STATUS``                RO/W1C [3:0] LANE_LOCKED, [7:4] BUFFER_READY,
+                                                  [8] UNCORRECTABLE (write 1 to clear)
+``0x010``        ``COUNTER_CLEAR``         WO     [0] clear the mismatch counters, [1] clear the lane
+                                                  counters and the sequence counters; reads 0
+``0x014``        ``INJECT_RESET``          RW     [4:0] UNIT, [6:5] COPY, [31] FIRE (reads 0)
+``0x018``        ``INJECT_SRAM``           RW     [1:0] LANE, [6:2] BIT0, [11:7] BIT1, [12] TWO_BITS,
+                                                  [31] ARM
+``0x100 + 4u``   ``MISMATCH[u]``           RO     Vote-mismatch count of unit u, u = 0 to 21
+``0x200 + 32n``  ``FRAMES_RECEIVED[n]``    RO     Frames of lane n accepted
+``0x204 + 32n``  ``FRAMES_DROPPED[n]``     RO     Frames of lane n dropped for want of a slot
+``0x208 + 32n``  ``SYNC_LOSSES[n]``        RO     Losses of lock of lane n
+``0x20C + 32n``  ``BCH_CORRECTED[n]``      RO     Bits corrected by the BCH decoder in lane n
+``0x210 + 32n``  ``BCH_FAILED[n]``         RO     Frames of lane n that the BCH decoder could not
+                                                  correct
+``0x214 + 32n``  ``SECDED_SINGLE[n]``      RO     Single errors corrected in lane n's SRAMs (engine,
+                                                  scrubber and readout)
+``0x218 + 32n``  ``SECDED_DOUBLE[n]``      RO     Double errors found in lane n's SRAMs
+``0x300 + 16n``  ``SEQ_LOST[n]``           RO     Lost outcomes in lane n (revision B)
+``0x304 + 16n``  ``SEQ_REPEATED[n]``       RO     Repeated outcomes in lane n (revision B)
+``0x308 + 16n``  ``SEQ_OUT_OF_ORDER[n]``   RO     Out-of-order outcomes in lane n (revision B)
+================ ========================= ====== =====================================================
 
 The units are numbered as follows: 0 to 3 lane receivers, 4 to 7 frame buffers,
 8 to 11 read-modify-write engines, 12 to 15 scrubbers, 16 locator, 17 Chien
@@ -626,15 +635,23 @@ clock only through a lockup latch.
 
 Revision B adds frame-sequence checking and is not built yet. Its rules are
 given here so that the reference model and the testbench can take them up
-first. Each lane keeps an expected counter E and the last counter L. Both are
-loaded by the header that moves the lane into LOCKED (E = C + 1 and L = C for
-that header's counter C), which is not checked.
+first. Every rule of revision A holds unless this section changes it.
 
-The check runs on every later header that arrives in LOCKED with a matching
-sync, whether its frame is accepted or dropped for want of a slot. A frame
-dropped on a full buffer therefore moves E on and is never reported as lost.
-It is counted in ``FRAMES_DROPPED`` as before. With d = (C - E) modulo 256,
-each header gets the first outcome in the table below that fits.
+16.1 Sequence check
+-------------------
+
+Each lane keeps an expected counter E and a last counter L, both 8 bits wide.
+Both are loaded by every header that moves the lane into LOCKED (E = C + 1 and
+L = C for that header's counter C), and that header is not checked.
+
+Every later header that arrives in LOCKED with a matching sync is checked,
+whether its frame is accepted, dropped or refused (section 16.3). The check is
+made on the counter byte, one cycle after the sync, and in LOCKED a frame is
+accepted only after its header has been checked. A frame dropped for want of a
+slot moves E on like any other, so it is never reported as lost. It is counted
+in ``FRAMES_DROPPED`` as before. With d = (C - E) modulo 256, each checked
+header takes the first outcome in the table below that fits, and L then takes
+C.
 
 ===== ======================== ============ ========
 Order Condition                Outcome      Next E
@@ -646,22 +663,149 @@ Order Condition                Outcome      Next E
 5     d from 128 to 255        Out of order E + 1
 ===== ======================== ============ ========
 
-L takes C after every header. Rule 2 lets the lane follow a sequence that has
-moved on, one frame after the jump. The counter lies outside the BCH codeword,
-so a bit error can change it. A frame with one wrong counter is flagged by
-itself, and the frames after it are in sequence. For example, counters 8, 9,
-11, 12 and 13 flag only frame 11 as lost, and counters 8, 9, 14, 11 and 12
-flag only frame 14.
+E and L change only at checked headers and at the header that enters LOCKED.
+They are 0 after a core reset and after the lane is enabled, and every lock
+loads them again before they are used.
 
-The three outcomes other than in sequence are misses. They are flagged in tag
-bits 34 (lost), 33 (repeated) and 32 (out of order) of accepted frames, and
-each lane counts them in ``SEQ_LOST[n]``, ``SEQ_REPEATED[n]`` and
-``SEQ_OUT_OF_ORDER[n]`` at ``0x300 + 16n``, ``0x304 + 16n`` and
-``0x308 + 16n``, whether the frame is accepted or dropped. A lost outcome
-counts one, whatever d is. A lane returns to HUNT after ``SEQ_MISS_LIMIT``
-consecutive misses, a new field in ``LOCK_CFG`` bits 15 to 12 (reset 0, which
-turns the return off). A header in sequence ends a run of misses. The return
-counts in ``SYNC_LOSSES``, and the lane then locks again as in section 3.1.
+Rule 2 lets the lane follow a sequence that has moved on, one frame after the
+jump. The counter lies outside the BCH codeword, so a bit error can change it.
+A frame with one wrong counter is flagged by itself, and the frames after it
+are in sequence. For example, counters 8, 9, 11, 12 and 13 flag only frame 11
+as lost, and counters 8, 9, 14, 11 and 12 flag only frame 14. A lost outcome
+counts one in ``SEQ_LOST``, whatever d is.
+
+Rule 3 takes a repeated counter for a corrupted counter of the expected frame
+and moves E on. A true duplicate that takes the place of a frame therefore
+hides the loss of that frame. Counters 8, 9, 9, 11 and 12 flag only the second
+9, as repeated, and frame 10 is never reported. This is a known limit of
+revision B.
+
+16.2 Header positions without sync
+----------------------------------
+
+A header position in LOCKED whose sync does not match, and which the lane
+tolerates under ``MISS_LIMIT`` (section 3.1), is not checked. Its frame is not
+accepted, as in revision A, and E, L, the run of misses (section 16.3) and the
+sequence counters keep their values. The counter byte at such a position is
+never used.
+
+At the next checked header, m is the number of these positions since the last
+checked header or the entry into LOCKED. It equals the miss count of section
+3.1 just before that header clears it. A lost outcome with d = m is what those
+positions leave behind, so it is flagged and counted in ``SEQ_LOST`` but does
+not change the run. Every other outcome acts as in sections 16.1 and 16.3.
+
+For example, with ``MISS_LIMIT`` 3 and ``SEQ_MISS_LIMIT`` 1, a lane locked with
+E = 10 meets header 10 with a sync bit error. Frame 10 is not accepted, frame
+11 is flagged as lost (d = m = 1), the lane stays locked, and frame 12 is in
+sequence by rule 2.
+
+16.3 Run of misses
+------------------
+
+The outcomes other than in sequence are misses. Each lane counts its
+consecutive misses in a 4-bit run count R, which changes as given below.
+
+=============================================== ========================
+Event                                           R afterwards
+=============================================== ========================
+Core reset, lane enabled, or entry into LOCKED  0
+Checked header in sequence                      0
+Lost with d = m (section 16.2)                  R
+Any other miss                                  R + 1, held at 15
+Header position without sync                    R
+=============================================== ========================
+
+``SEQ_MISS_LIMIT`` is ``LOCK_CFG`` bits 15 to 12 (reset 0). After a miss that
+adds one to R, the lane returns to HUNT when ``SEQ_MISS_LIMIT`` is not 0 and
+R >= ``SEQ_MISS_LIMIT``. With ``SEQ_MISS_LIMIT`` 0 the run is still counted,
+but the lane never returns, and unlike the fields of section 3.1 a value of 0
+does not act as 1. The comparison uses the limit in force at that miss, so a
+limit set at or below a run already reached returns the lane at its next miss.
+For example, after 20 misses with ``SEQ_MISS_LIMIT`` 0, R holds at 15, and
+once the limit is set to 6 the next miss returns the lane.
+
+The header whose miss returns the lane is refused. Its frame is not accepted,
+even with a free slot, and is counted in neither ``FRAMES_RECEIVED`` nor
+``FRAMES_DROPPED``. Its outcome is counted in its sequence counter, and the
+return counts one in ``SYNC_LOSSES``. The search resumes from the bits after
+that header's sync, as after a failed confirmation (section 3.1), and the lane
+then locks again as in section 3.1, which loads E and L and clears R. The
+header is refused so that the search can start at once. If its frame were
+accepted, the receiver would be held for 256 bits, and with a constant payload
+that holds a copy of the sync, a lane locked on the copy would resume on the
+next copy, for ever. Refused, it finds the true header next.
+
+With ``SEQ_MISS_LIMIT`` 1 every miss other than a lost outcome with d = m
+returns the lane, so accepted frames then carry only codes 00 and 01.
+
+16.4 Outcome codes
+------------------
+
+Each checked header's outcome is a 2-bit code, given below with the tag bit
+that the readout sets for it.
+
+==== ============================================ ===========
+Code Outcome                                      Tag bit
+==== ============================================ ===========
+00   In sequence, or the header that entered      None
+     LOCKED
+01   Lost                                         34
+10   Repeated                                     33
+11   Out of order                                 32
+==== ============================================ ===========
+
+The code of an accepted frame is written into bits 13 and 12 of its slot's tag
+entry (section 4.3), together with the counter, when the slot is taken. The
+read-modify-write engine's completion write and the idle rewrite keep it, as
+they keep the counter. The readout decodes it into tag bits 34 to 32, so at
+most one of these bits is set, and tag bits 31 to 0 stay 0. A frame that is
+dropped or refused stores no code, but its outcome is still counted.
+
+16.5 Sequence counters
+----------------------
+
+Each lane has three sequence counters, ``SEQ_LOST[n]``, ``SEQ_REPEATED[n]``
+and ``SEQ_OUT_OF_ORDER[n]`` (section 10.2). Each counts one for every checked
+header of lane n with its outcome, whether the frame is accepted, dropped or
+refused. They follow the rules of the lane counters. They are 0 after a core
+reset, stop at ``16'hFFFF``, and are cleared together with the lane counters
+by ``COUNTER_CLEAR`` bit 1. A clear and an event in the same cycle leave the
+event's increment. Bit 0 does not clear them. Reads see events with the delay
+of the other counters, and an AHB reset leaves them counting. Any transfer to
+``0x30C + 16n`` ends with ERROR and has no effect, as for every address
+outside the map.
+
+16.6 Size
+---------
+
+The flip-flops that revision B adds are estimated below. Every one of them is
+triplicated, as the existing counters are (section 8). The paths are the
+``SEQ_MISS_LIMIT`` field and its copy in each receiver, the code and three
+event bits from each receiver, the registers' arrival stage for those events,
+and two more tag bits in each frame buffer's head register and in the
+readout's arrival register.
+
+================================================ ======== ===========
+Addition                                         Bits     Flip-flops
+================================================ ======== ===========
+Outcome codes, 2 bits x 64 slots x 4 lanes       512      1,536
+Sequence counters, 16 bits x 3 x 4 lanes         192      576
+E, L and R, 20 bits x 4 lanes                    80       240
+Paths and configuration                          68       204
+Total                                            852      2,556
+================================================ ======== ===========
+
+Revision A's synthesis (run route-08) gives 945,468 um2 of standard cells for
+22,833 flip-flops, which is 41.4 um2 a flip-flop, or about 25 um2 for the flop
+and 16.4 um2 for its share of logic. At that ratio the additions take about
+105,800 um2 and 8,150 cells. Revision B is then estimated at about 81,000
+cells, 25,400 flip-flops (11.2% more) and 1,051,000 um2. With the new flops at
+the area of their scan replacements (about 6.3 um2 more each, from run
+place-06's figures in sections 13 and 14.1), the frozen core of 6.23 mm2 goes
+from 43.16% to about 45.1% utilization at the floorplan. These figures are estimates and will be replaced by revision B's
+synthesis figures. Three separate flags per slot in place of the code would
+have taken 2,304 flip-flops.
 
 17 Verification
 ===============
@@ -692,8 +836,77 @@ lanes           Disabled lanes, including a lane disabled with about 20
 inject_reset    Reset injection into every unit and copy
 inject_sram     SRAM upsets of one and two bits, the scrubber, and a stale
                 double error in a freed slot that a new frame reuses
-sequence        Revision B (planned): the examples of section 16, a repeated
-                and an out-of-order frame, a frame dropped on a full
-                buffer, a counter that wraps from 255 to 0, and the return
-                to HUNT after ``SEQ_MISS_LIMIT`` misses
+sequence        Revision B (planned), the cases listed below
+=============== ==========================================================
+
+The cases of the sequence run are given below. Unless a case sets them,
+``LOCK_CONFIRM`` is 2, ``MISS_LIMIT`` 3 and ``SEQ_MISS_LIMIT`` 0. Every case
+checks each frame's tag bits 34 to 32 against the reference model, and reads
+the three sequence counters, ``FRAMES_RECEIVED``, ``FRAMES_DROPPED`` and
+``SYNC_LOSSES`` after the traffic.
+
+=============== ==========================================================
+Case            Stimulus and expected result
+=============== ==========================================================
+examples        Counters 8, 9, 11, 12, 13, then 8, 9, 14, 11, 12, then 8,
+                9, 9, 11, 12. Only frame 11 and only frame 14 are flagged
+                lost, and only the second 9 is flagged repeated, with no
+                loss for frame 10 (section 16.1).
+outcomes        Lost frames with d of 1 and 127, a repeated frame, and
+                out-of-order frames with d of 128 and of 255 (after a lost
+                frame, where E is not L + 1), each between frames in
+                sequence. Each is flagged once and counts one.
+dropped         The aggregator is stalled until every slot is taken, and
+                headers in sequence and lost headers arrive while frames
+                are dropped. Each dropped header counts in ``FRAMES_DROPPED``,
+                a dropped lost header also counts in ``SEQ_LOST``, and the
+                first frame accepted after the stall is not flagged.
+wrap            Counters 254, 255, 0 and 1 are in sequence, and 255
+                followed by 1 is one lost frame.
+limit           ``SEQ_MISS_LIMIT`` 3 with three repeated headers. The
+                first two frames are accepted and flagged. The third is
+                refused and counts in ``SEQ_REPEATED`` but in neither
+                ``FRAMES_RECEIVED`` nor ``FRAMES_DROPPED``,
+                ``SYNC_LOSSES`` counts one, and the lane locks again. With ``SEQ_MISS_LIMIT`` 0, 20 misses keep the lane
+                locked.
+core_reset      ``rst_n`` with ``SEQ_MISS_LIMIT`` 2, R at 1 and the
+                sequence counters nonzero, and an access in the first cycle
+                after it, which ends with ERROR (section 9). After the fill
+                the sequence counters and ``SEQ_MISS_LIMIT`` read 0, and the
+                first lock is not flagged. With ``SEQ_MISS_LIMIT`` set to 2
+                again, one miss keeps the lane locked.
+ahb_reset       ``hresetn`` with ``SEQ_MISS_LIMIT`` 3 and R at 2, and an
+                access in the first cycle after it, which completes
+                normally. The next miss returns the lane, and codes and
+                counters come out as without the reset.
+lane_enable     ``LANE_EN`` cleared with ``SEQ_MISS_LIMIT`` 3 and R at 2,
+                and set again. The lane locks again and one miss keeps it
+                locked. Frames accepted before the disable leave with
+                their codes.
+copy_lock       ``LOCK_CONFIRM`` 1, ``SEQ_MISS_LIMIT`` 1, and a constant
+                payload with a copy of the sync 100 bits after every true
+                header, met first. One frame is accepted from the copy,
+                the next copy is refused as repeated and ``SYNC_LOSSES``
+                counts one. The lane then locks on the true header and
+                keeps it, and every later frame is in sequence.
+run             A return to HUNT, then one counter error after the new
+                lock with ``SEQ_MISS_LIMIT`` 2, which keeps the lane. 20
+                misses with ``SEQ_MISS_LIMIT`` 0, then the limit set to 6,
+                and the next miss returns the lane. A repeated header, a
+                position without sync and a second repeated header with
+                ``SEQ_MISS_LIMIT`` 2, which return the lane at the second.
+sync_error      ``MISS_LIMIT`` 3, ``SEQ_MISS_LIMIT`` 1, E at 10, and a sync
+                bit error in header 10, then in headers 20 and 21. Frames 11
+                and 22 are flagged lost and count in ``SEQ_LOST``, the
+                lane stays locked, and the frames after them are in
+                sequence.
+codes           Every outcome on frames with BCH corrections, delivered
+                after a stall long enough for the idle rewrite to pass
+                every tag entry. Tag bits 34 to 32 decode the code, and
+                tag bits 31 to 0 are 0.
+clear           After misses in every lane, ``COUNTER_CLEAR`` bit 0 leaves
+                the sequence counters and bit 1 clears them. Reads and
+                writes of ``0x30C + 16n`` end with ERROR and change
+                nothing, and ``LOCK_CFG`` bits 15 to 12 read back as
+                written.
 =============== ==========================================================
