@@ -8,7 +8,12 @@ ROUTER      := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR   := poppy
 
-TOOL_VERSIONS = $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENCE) --version
+# ---------------------------------------------------------------- threads
+# Every stage runs on this many threads whatever make is given, and the count
+# stands in every stage's stamp, so that two builds of one commit match.
+override THREADS := 8
+
+TOOL_VERSIONS = echo threads $(THREADS); $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENCE) --version
 
 # ---------------------------------------------------------------- synthesis
 # $(1) output folder, $(2) constraints
@@ -46,7 +51,7 @@ $(SYNTHESIS) ref --top uplink_decoder --lib $(CELL_LIB) --lib $(MACRO_LIB) --rem
 cp $(CELL_LIB) $(2)/in/cells.lib
 cp $(MACRO_LIB) $(2)/in/macro.lib
 cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-cp tools/equivalence.yaml $(2)/job.yaml
+sed 's/^threads: .*/threads: $(THREADS)/' tools/equivalence.yaml > $(2)/job.yaml
 cd "$$(readlink -f $(2))"; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
   tail -8 run.log; test $$status -eq 0 || { echo "equivalence not proved: exit $$status"; exit 1; }
 endef
