@@ -83,7 +83,7 @@ set max_routing_layer   met4
 set min_clock_layer     met3
 
 # ---------------------------------------------------------------- placement
-set place_density       [setting PLACE_DENSITY 0.70]
+set place_density       0.70
 set setup_margin        0.0
 set scan_chains         8
 
