@@ -71,7 +71,10 @@ Section numbers refer to the specification.
        released (sections 8 and 9).
      - Run test=core_reset and run test=ahb_reset, each reset alone in traffic
        with an access in the first cycle after it and every mismatch counter
-       at zero (done, signoff-01).
+       at zero (done, signoff-01). Run test=core_reset with core resets swept
+       over a write that waits for the acknowledge of the read before it, and
+       the ``hclk`` edge from which transfers are taken again (done, not yet
+       in a sign-off record).
    * - R4
      - The clock gates of tag entry 12 for copies A and B were placed 5.44 um
        apart in free rows. One ion opens both, and two copies take entry 13's
@@ -93,7 +96,10 @@ Section numbers refer to the specification.
        use, and one tag entry is rewritten from its own vote on every idle
        write cycle (sections 4.3 and 8).
      - Run test=inject_reset on a gated unit and on the tag store during a
-       long stall, with the counts as specified (done, signoff-01).
+       long stall, with the counts as specified (done, signoff-01). Run
+       test=workload, which bounds the wait of a tag entry for its rewrite
+       under four full lanes at 72 cycles (done, not yet in a sign-off
+       record).
    * - R6
      - Injection by one XOR per state bit costs 2,800 to 5,600 cells (7 to 14%
        of the block) and puts a gate in every loop.

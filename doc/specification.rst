@@ -269,8 +269,19 @@ and a lane's frames are read in the order they were accepted.
 Each slot has a tag entry holding the frame counter, the corrected-bit count,
 the uncorrectable flag and a done flag. Entries are written through one clock
 gate per entry and copy, and read through a voter. On every cycle without a
-write, one entry, in rotation, is rewritten from its own vote, so that an upset
-copy is repaired within 64 idle cycles.
+write, one entry, in rotation, is rewritten from its own vote. Any 64 cycles
+without a write therefore rewrite every entry and repair an upset copy.
+
+Traffic cannot hold off this rewrite. A frame writes its entry twice: when
+its slot is opened at the header, and when it is done. A frame without errors
+is done at its last byte, and any other frame when the read-modify-write
+engine has written its corrections, within the bound of section 6. A lane
+takes at most one frame every 32 cycles, so any 72 consecutive cycles hold at
+most three openings and five done writes, which leaves 64 cycles for the
+rotation. Under the sustained four-lane workload of
+section 12, every entry is therefore rewritten at least once every 72 cycles.
+A second upset in another copy of an entry outvotes the good copy only if it
+comes within that interval.
 
 5 Shared BCH decoder
 ====================
@@ -278,11 +289,13 @@ copy is repaired within 64 idle cycles.
 The locator holds one syndrome register per lane and takes lanes in
 round-robin order. Each frame takes three one-cycle iterations (section 2.4).
 The Chien search evaluates ``CHIEN_POSITIONS`` degrees per cycle, from degree 0
-upwards, and its clocks are stopped while it is idle. The corrector turns each
-root of degree d >= 24 into payload bit p = d - 24, word 7 - p/26 and data bit
-p mod 26, and sends the frame's corrections to its lane. Roots in the parity
-(d < 24) are counted but need no write. The shared units accept a new frame
-every 8 cycles or less.
+upwards, and its clocks are stopped while it is idle. Lambda has degree 3 or
+less and a nonzero constant term (a product of nonzero gamma values), so a
+frame has at most three roots and the search never counts a fourth. The
+corrector turns each root of degree d >= 24 into payload bit p = d - 24, word
+7 - p/26 and data bit p mod 26, and sends the frame's corrections to its lane.
+Roots in the parity (d < 24) are counted but need no write. The shared units
+accept a new frame every 8 cycles or less.
 
 6 Read-modify-write and scrubbing
 =================================
@@ -294,6 +307,16 @@ back. A word with a SECDED double error is not written, and the frame becomes
 uncorrectable. The engine completes the frame's tag only after its last write
 has been granted on port 0, so a frame is never offered to the readout with a
 correction still on its way.
+
+A frame's corrections reach its engine 16 to 40 cycles after its last byte,
+because the shared decoder takes a frame every 8 cycles and serves the lanes
+in turn. The engine needs at most 25 cycles for a frame: 7 for each of up to
+three flagged words, of which two may be lost to the lane writer, and 4 for the
+start and the tag. A lane's frames are at least 32 cycles apart, so the engine
+has finished a frame before the corrections of the second frame after it
+arrive, and it never holds a third. A frame is done at most 65 cycles after
+its last byte. The engine's state register uses seven of its eight codes, and
+no transition loads the eighth.
 
 Each lane's scrubber, while ``CTRL.SCRUB_EN`` is 1 and the buffer is ready,
 reads the words of both macros in turn (even macro then odd macro at each
@@ -377,10 +400,23 @@ units, three copies) see the reset nets that cross the die, and each unit's
 reset tree stays local, which leaves the recovery checks most of the cycle.
 
 While the core domain is in reset, ``agg_valid`` is low, the lanes are ignored,
-and every AHB transfer ends with an ERROR response. A core reset alone leaves
-the AHB slave's state untouched. The AHB side learns of the end of a core reset
-through a synchronizer, so transfers that start in the first few ``hclk`` cycles
-after ``rst_n`` rises also end with ERROR.
+and the AHB slave takes no transfer. A core reset alone leaves the AHB slave's
+state untouched. The slave learns of the core's reset and of its end through a
+two-stage synchronizer on ``hclk``, and the rules below are counted in its
+edges.
+
+* The slave sees a core reset on the third ``hclk`` edge after ``rst_n``
+  falls. A transfer still open on that edge ends with ERROR two cycles later,
+  also when it waits for the acknowledge of the transfer before it. No
+  transfer waits for the core to come back.
+* The core is ready on the eighth ``clk`` edge after ``rst_n`` rises: two
+  edges for the reset synchronizers, one for the release registers, four
+  before mismatch counting starts (section 8) and one for the ready register.
+  The slave takes a transfer whose address phase it samples on the third
+  ``hclk`` edge after that ``clk`` edge or later. An earlier transfer, such as
+  one in the first ``hclk`` cycle after ``rst_n`` rises, ends with ERROR. At
+  the nominal clocks the first transfer taken is sampled on the sixth or
+  seventh ``hclk`` edge after ``rst_n`` rises.
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is OKAY.
 An AHB reset alone leaves decoding, configuration and counters running. The
@@ -410,7 +446,8 @@ release registers shift, and eight chains run from ``scan_in[7:0]`` to
 
 Registers are 32 bits wide and are accessed by 32-bit transfers
 (``hsize`` = 2) at word-aligned addresses. Another size, an unaligned address or
-an address outside the map ends with an ERROR response and has no effect.
+an address outside the map ends with an ERROR response and has no effect, and
+so does a transfer that meets the core domain in reset (section 9).
 Writes to read-only bits are ignored. A transfer completes after wait states
 while it crosses to the core domain.
 
@@ -818,8 +855,10 @@ listed below. Revision B's cases are planned and wait for its RTL.
 Run             Cases
 =============== ==========================================================
 workload        Four phase-aligned full lanes with channel errors,
-                including three flagged words in one macro, and the frame
-                interval
+                including three flagged words in one macro, the frame
+                interval, and the longest wait of a tag entry for its
+                rewrite (section 4.3), bounded from the lanes' bytes and
+                the deliveries
 errors          BCH error patterns of 0 to 3 bits and more
 corrections     Corrections in every word and both macros
 lock            Lock, loss of lock and their settings, a constant payload
@@ -828,7 +867,10 @@ lock            Lock, loss of lock and their settings, a constant payload
 stalls          Aggregator stalls to a full buffer, and dropped frames
 registers       Register access, sizes, errors and counters
 core_reset      A core reset alone in traffic, with an access in the first
-                cycle after it
+                cycle after it. Core resets in traffic swept over a write
+                that waits for the acknowledge of the read before it, each
+                followed by one read on a chosen ``hclk`` edge, which
+                checks the edges of section 9
 ahb_reset       An AHB reset alone in traffic, at swept offsets from a
                 write's launch, with an access in the first cycle after it
 lanes           Disabled lanes, including a lane disabled with about 20
@@ -910,3 +952,11 @@ clear           After misses in every lane, ``COUNTER_CLEAR`` bit 0 leaves
                 nothing, and ``LOCK_CFG`` bits 15 to 12 read back as
                 written.
 =============== ==========================================================
+
+Four branches of the RTL cannot be reached and are left out of the coverage
+count, each with its reason in the sign-off configuration:
+
+* the two branches of the read-modify-write engine's queue that take a frame
+  while two wait (section 6),
+* the engine's unused state code (section 6),
+* a root count above three in the Chien search (section 5).

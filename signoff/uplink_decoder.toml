@@ -91,3 +91,23 @@ reason = "Lockup latches where a scan chain passes from the clk registers to the
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "htrans[0] only tells a sequential transfer from a non-sequential one, and the register slave handles both alike"
+
+# coverage
+
+[[coverage.exclude]]
+module = "uld_rmw"
+text   = ["if (count == 2'd1) begin"]
+reason = """A lane's frames are at least 32 cycles apart and their corrections wait at most 24 cycles \
+in the shared decoder, while the engine needs at most 25 cycles for a frame. The engine has finished \
+a frame before the corrections of the second frame after it arrive, so nothing is pushed while two \
+frames wait (specification, section 6)."""
+
+[[coverage.exclude]]
+module = "uld_rmw"
+text   = ["default: state_d = IDLE;"]
+reason = "Every transition of the engine names one of its seven states, and the copies are voted, so the eighth state code is never loaded (specification, section 6)"
+
+[[coverage.exclude]]
+module = "uld_chien"
+text   = ["count_next = (3'(count_base) + 3'(found) > 3'd3)"]
+reason = "Lambda has degree 3 or less and a nonzero constant term, so a frame has at most three roots and the count never passes 3 (specification, section 5)"

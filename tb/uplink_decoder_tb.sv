@@ -213,6 +213,11 @@ module uplink_decoder_tb;
   longint         last_delivery_cycle = 0;
   int             delivered_lanes     [$];
 
+  // tag entry writes, as placed by the lanes and the deliveries
+  longint         tag_open_cycles   [LANES][$];
+  longint         tag_done_first    [LANES][$];
+  longint         tag_done_last     [LANES][$];
+
   // SRAM injection watch
   bit             sram_pending      [LANES];
   logic [31:0]    sram_mask         [LANES];
@@ -480,6 +485,7 @@ module uplink_decoder_tb;
       serial_counter[lane]++;
       capture_droppable[lane] = drop_window[lane];
       accepted[lane]++;
+      tag_open_cycles[lane].push_back(cycle);
       if (first_accept_cycle < 0) first_accept_cycle = cycle;
     end
   endfunction
@@ -581,7 +587,12 @@ module uplink_decoder_tb;
         && payload === replace_word(entry.frame.payload, word, data);
   endfunction
 
+  // A clean frame's tag is done when its last byte is in. A frame with
+  // errors is done when its corrections are written, which the ports place
+  // only between its last byte and its delivery.
   function automatic void account(int lane, expectation_t entry);
+    tag_done_first[lane].push_back(entry.cycle);
+    tag_done_last[lane].push_back((entry.frame.decoded.syndromes == '0) ? entry.cycle : cycle);
     delivered[lane]++;
     delivered_total++;
     corrected_bits[lane] += entry.frame.decoded.bits;
@@ -745,6 +756,7 @@ module uplink_decoder_tb;
   logic [31:0] response_data    = '0;
   bit          response_error   = 1'b0;
   bit          request_launched = 1'b0;
+  realtime     request_sampled  = 0;
 
   initial begin : ahb_master
     bit error_cycle;
@@ -774,6 +786,7 @@ module uplink_decoder_tb;
       if ((request_release == RELEASE_AHB || request_release == RELEASE_AHB_AHEAD) && hreadyout !== 1'b1)
         fail($sformatf("transfer at 0x%03h in the first cycle after hresetn rose was not accepted", request_address));
       while (hreadyout !== 1'b1) @(posedge hclk);
+      request_sampled = $realtime;
       #1;
       hsel   = 1'b0;
       htrans = 2'b00;
@@ -944,6 +957,9 @@ module uplink_decoder_tb;
       tracker[lane].restart();
       tracker[lane].configure(2, 3);
       clear_lane_bookkeeping(lane);
+      tag_open_cycles[lane].delete();
+      tag_done_first[lane].delete();
+      tag_done_last[lane].delete();
     end
     foreach (expected_mismatch[u]) expected_mismatch[u] = 0;
     sticky_expected = 1'b0;
@@ -1183,12 +1199,64 @@ module uplink_decoder_tb;
   // ==========================================================================
   // Run: sustained workload
   // ==========================================================================
+  // The tag store rewrites one entry in rotation on every cycle without a
+  // write, so any stretch of cycles with 64 free ones has rewritten every
+  // entry. The function returns the shortest stretch that has 64 free cycles
+  // wherever it starts in the lane's stream. An open or a done counts as a
+  // write in every stretch that it may fall in, widened by the skew between
+  // the lane's bytes and the tag store. Frames are taken to leave within
+  // TAG_LOOK_BACK cycles of their last byte, which holds while the
+  // aggregator is always ready.
+  localparam int TAG_ENTRIES        = 64;
+  localparam int TAG_SKEW_CYCLES    = 4;
+  localparam int TAG_LOOK_BACK      = 1024;
+  localparam int TAG_REFRESH_CYCLES = 72;
+
+  function automatic int tag_refresh_cycles(int lane);
+    longint first;
+    longint last;
+    longint stop;
+    int     open_low;
+    int     open_high;
+    int     done_low;
+    int     done_high;
+    int     writes;
+    bit     enough;
+
+    if (tag_open_cycles[lane].size() == 0) return TAG_ENTRIES;
+    first = tag_open_cycles[lane][0];
+    last  = tag_open_cycles[lane][$];
+    foreach (tag_done_last[lane][k]) if (tag_done_last[lane][k] > last) last = tag_done_last[lane][k];
+
+    for (int length = TAG_ENTRIES; length < 4 * TAG_ENTRIES; length++) begin
+      enough    = 1'b1;
+      open_low  = 0;
+      open_high = 0;
+      done_low  = 0;
+      done_high = 0;
+      for (longint start = first - length; start <= last && enough; start++) begin
+        stop = start + length + TAG_SKEW_CYCLES;
+        while (open_high < tag_open_cycles[lane].size() && tag_open_cycles[lane][open_high] < stop) open_high++;
+        while (open_low < open_high && tag_open_cycles[lane][open_low] + TAG_SKEW_CYCLES < start) open_low++;
+        while (done_high < tag_done_first[lane].size() && tag_done_first[lane][done_high] < stop) done_high++;
+        while (done_low < done_high && tag_done_first[lane][done_low] + TAG_LOOK_BACK < start) done_low++;
+        writes = open_high - open_low;
+        for (int k = done_low; k < done_high; k++)
+          if (tag_done_last[lane][k] + TAG_SKEW_CYCLES >= start) writes++;
+        if (length - writes < TAG_ENTRIES) enough = 1'b0;
+      end
+      if (enough) return length;
+    end
+    return 4 * TAG_ENTRIES;
+  endfunction
+
   task automatic run_workload();
     localparam int FRAMES = 96;
     longint streaming_cycles;
     longint first_delivery;
     real    interval;
     real    delivery_interval;
+    int     refresh;
 
     // one frame per lane to confirm the lock, then the measured stream
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1212,6 +1280,13 @@ module uplink_decoder_tb;
     note($sformatf("delivery interval %0.3f cycles, last frame out %0d cycles after its last byte",
                    delivery_interval, last_delivery_cycle - last_capture_cycle));
     if (delivery_interval > 8.25) fail($sformatf("frames left every %0.3f cycles, expected 8", delivery_interval));
+
+    // longest wait for the rewrite of a tag entry
+    refresh = 0;
+    for (int lane = 0; lane < LANES; lane++) if (tag_refresh_cycles(lane) > refresh) refresh = tag_refresh_cycles(lane);
+    $display("FIGURE tag_refresh_max_cycles %0d", refresh);
+    if (refresh > TAG_REFRESH_CYCLES)
+      fail($sformatf("a tag entry may wait %0d cycles for its rewrite, expected %0d at most", refresh, TAG_REFRESH_CYCLES));
     finish_run();
   endtask
 
@@ -1804,10 +1879,135 @@ module uplink_decoder_tb;
     repeat (10) @(posedge hclk);
     wait_buffer_ready(1'b0);
 
+    reset_in_wait();
     start_streams(PROFILE_LIGHT, 1'b0);
     ready_mode = READY_RANDOM;
     wait_cycles(800);
     finish_run();
+  endtask
+
+  // read and write pair, reset sweep
+  bit      pair_launched     = 1'b0;
+  bit      pair_first_error  = 1'b0;
+  bit      pair_second_error = 1'b0;
+  realtime pair_second_end   = 0;
+  realtime reset_seen        = 0;
+  realtime ready_seen        = 0;
+  realtime reset_delay       = 0;
+
+  // A read, then a write whose address phase the slave takes while the
+  // read's acknowledge still stands in the crossing. The write waits in the
+  // slave until that acknowledge falls.
+  task automatic ahb_read_then_write(input logic [11:0] read_address, input logic [11:0] write_address,
+                                     input logic [31:0] write_data);
+    @(posedge hclk);
+    #1;
+    hsel   = 1'b1;
+    haddr  = read_address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    pair_launched = 1'b1;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) @(posedge hclk);
+    #1;
+    haddr  = write_address;
+    hwrite = 1'b1;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) @(posedge hclk);
+    pair_first_error = (hresp === 1'b1);
+    #1;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write_data;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) @(posedge hclk);
+    pair_second_error = (hresp === 1'b1);
+    pair_second_end   = $realtime;
+    ahb_transfers += 2;
+  endtask
+
+  // Core resets in traffic, swept over the wait of a write behind a read,
+  // each followed by one ID read on a chosen hclk edge after the release.
+  // The AHB side sees a core reset on the third hclk edge after rst_n falls,
+  // and the core ready on the third hclk edge after the eighth clk edge
+  // after rst_n rises.
+  task automatic reset_in_wait();
+    localparam int STEPS = 10;
+    logic [31:0] value;
+    bit          error;
+    bit          taken;
+    int          edges;
+    int          cut;
+    int          refused;
+
+    cut     = 0;
+    refused = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      start_streams(PROFILE_LIGHT, 1'b0);
+      ready_mode    = READY_RANDOM;
+      ready_percent = 80;
+      wait_cycles(160 + random.below(96));
+
+      // rst_n falls 0.7 to 64.6 ns after the slave ends the read
+      pair_launched = 1'b0;
+      reset_seen    = 0;
+      reset_delay   = 0.7 + 7.1 * step;
+      fork
+        ahb_read_then_write(ADDRESS_STATUS, ADDRESS_INJECT_RESET, 32'h0000_007F);
+        begin
+          wait (pair_launched);
+          @(posedge hreadyout);
+          #(reset_delay);
+          assert_core_reset();
+          repeat (3) @(posedge hclk);
+          reset_seen = $realtime;
+        end
+      join
+      if (pair_first_error) fail("read ahead of the cut write ended with ERROR");
+      if (pair_second_end > reset_seen + 2.0 * hclk_period + 1.0)
+        fail($sformatf("write open at the core reset ended %0.1f ns after the AHB side saw it",
+                       pair_second_end - reset_seen));
+      else if (pair_second_end > reset_seen + 1.0 && !pair_second_error)
+        fail("write open at the core reset completed OKAY");
+      if (pair_second_end > reset_seen + 1.0) cut++;
+
+      // release at a random phase, then one read on the chosen hclk edge
+      wait_cycles(4);
+      #(0.3 + random.below(12));
+      release_core();
+      ready_seen = 0;
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          repeat (3) @(posedge hclk);
+          ready_seen = $realtime;
+        end
+      join_none
+      edges = 4 + step % 5;
+      repeat (edges - 2) @(posedge hclk);
+      #2;
+      ahb_transfer(1'b0, ADDRESS_ID, 32'h0, 3'd2, value, error);
+      wait (ready_seen > 0);
+      taken = (request_sampled > ready_seen - 1.0);
+      if (error && taken)
+        fail($sformatf("ID read on hclk edge %0d after rst_n rose, %0.1f ns from the core ready edge, ended with ERROR",
+                       edges, request_sampled - ready_seen));
+      if (!error && !taken)
+        fail($sformatf("ID read on hclk edge %0d after rst_n rose, %0.1f ns before the core ready edge, completed OKAY",
+                       edges, ready_seen - request_sampled));
+      if (!error && value !== ID_VALUE) fail($sformatf("ID read first after a core reset gave %08h", value));
+      if (error) refused++;
+
+      repeat (4) @(posedge hclk);
+      expect_read(ADDRESS_INJECT_RESET, 32'h0, 32'h8000_007F, "INJECT_RESET after a core reset that cut its write");
+      wait_buffer_ready(1'b0);
+    end
+    note($sformatf("core reset sweep: %0d of %0d cut writes were still open when the reset was seen, %0d first reads refused",
+                   cut, STEPS, refused));
+    if (cut == 0) fail("bench: the core reset sweep cut no waiting write");
+    if (refused == 0 || refused == STEPS) fail("bench: the first reads after the core resets all ended alike");
   endtask
 
   // ==========================================================================
