@@ -86,7 +86,7 @@ FLOORPLAN_DEF := $(LAYOUT_DIR)/floorplan.def
 PLACED_DEF    := $(LAYOUT_DIR)/placed.def
 PLACED_NET    := $(LAYOUT_DIR)/placed.v
 # The later stages' own scripts (flow.mk) feed only those stages.
-LAYOUT_FILES   = $(sort $(filter-out $(LATER_STAGE_FILES),$(wildcard flow/* scripts/* tools/hooks/*)) tools/tools.mk)
+LAYOUT_FILES   = $(sort $(filter-out $(LATER_STAGE_FILES),$(wildcard flow/* scripts/*)) tools/tools.mk)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(MACRO_LEF) $(MACRO_LIB) $(LAYOUT_FILES))

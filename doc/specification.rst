@@ -667,6 +667,15 @@ false paths, and ``rst_n`` is bounded the same way into the reset
 synchronizers. In shift mode both clocks run at 50 ns, and the chains change
 clock only through a lockup latch.
 
+Every voted path runs from one copy's registers to another's, and the two
+trees share no cell, so sign-off's 5% derate on each side of about 6.3 ns of
+insertion at ss_100C_1v60 is never given back as common path pessimism. From
+the clock tree on, setup is therefore repaired with 0.35 ns in hand, and hold
+repair may not take that margin. The flow's own extraction read 0.12 ns less
+setup slack than sign-off in run signoff-03, so the margin is meant to leave
+at least 0.25 ns at sign-off. The routed layout gets one more round of setup,
+hold and slew repair on its extracted wires, as an ECO that moves no cell.
+
 16 Revision B
 =============
 

@@ -84,7 +84,6 @@ set min_clock_layer     met3
 
 # ---------------------------------------------------------------- placement
 set place_density       0.70
-set setup_margin        0.0
 set scan_chains         8
 
 # ---------------------------------------------------------------- timing repair
@@ -92,6 +91,13 @@ set scan_chains         8
 # of placement miss some of the tree's skew. Hold is repaired with this much
 # in hand at every corner, from the clock tree on.
 set hold_margin         0.10
+
+# Placement times ideal clocks and repairs to zero. From the clock tree on,
+# setup is repaired with this much in hand, and hold repair may not take it:
+# sign-off derates the copies' trees, which share no clock path, and a
+# clean rebuild must not depend on a few picoseconds of placement.
+set place_setup_margin  0.0
+set setup_margin        0.35
 set slew_margin         20
 set rc_rules_file       $platform_dir/rcx_patterns.rules
 

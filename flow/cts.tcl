@@ -329,7 +329,7 @@ reread_modes
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 puts "cts: [group_copies] cells joined their copy's bands after repair"
 detailed_placement

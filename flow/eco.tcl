@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : output port buffers on the routed layout
+# eco.tcl : port buffers and timing repair on the routed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
@@ -99,13 +99,51 @@ foreach bterm $bare_ports {
   }
 }
 puts "eco: [llength $new_cells] outputs got a buffer"
+
+# ---------------------------------------------------------------- timing repair
+# Setup is repaired on the extracted wires by sizing and buffering alone, so
+# that no cell moves and no connection changes except at new buffers. Added
+# and resized cells are then the only ones legalized, and their nets the only
+# ones routed again. The hook holds the router's own options for that. Hold
+# is left as routed: hold cells added here to reach the margin left slews
+# over the limit on long wires, and a pass of electrical repair after them
+# cost 0.7 ns of setup (run route-09).
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+if {![hook eco_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets $net }
+  }
+}
+if {[dict size $masters] + $added != [llength [$block getInsts]]} {
+  error "eco: timing repair removed cells, which this stage can't reroute"
+}
+puts "eco: timing repair added $added cells and resized $resized"
 puts "eco: [group_copies] cells joined their copy's bands"
 
 # ---------------------------------------------------------------- placement
-# Every other cell is locked, so legalization moves only the new buffers.
+# Every other cell is locked, so legalization moves only new and resized cells.
+set movable [dict create]
+foreach inst $new_cells { dict set movable $inst 1 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst in $new_cells || [$inst getPlacementStatus] ne "PLACED"} { continue }
+  if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -113,7 +151,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-foreach inst $new_cells {
+foreach inst [lrange $new_cells 0 [expr {[llength $bare_ports] - 1}]] {
   set origin [$inst getOrigin]
   puts [format "eco: %s at %.2f %.2f" [$inst getName] \
     [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]

@@ -47,9 +47,9 @@ freeze-outline: $(LAYOUT_DIR)/floorplan.def
 # Each stage starts from the database of the one before and writes its own
 # database and DEF, so it can be run again alone.
 LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py
-CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*)
-ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*)
-ECO_FILES   := flow/eco.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*)
+CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/hooks/clock_tree.tcl
+ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
+ECO_FILES   := flow/eco.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/hooks/eco_repair.tcl
 CTS_DEF     := $(LAYOUT_DIR)/cts.def
 ROUTED_DEF  := $(LAYOUT_DIR)/routed.def
 FINAL_DEF   := $(LAYOUT_DIR)/final.def

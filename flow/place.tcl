@@ -39,7 +39,7 @@ detailed_placement
 
 # ---------------------------------------------------------------- timing repair
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 
 # Sizing in repair_timing leaves a few slews over the limit; one more pass of
 # repair_design clears them.

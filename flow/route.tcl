@@ -49,11 +49,15 @@ report_stage_timing global_route
 
 # ---------------------------------------------------------------- repair on global routes
 # Only what the routes have broken is repaired, in an incremental session,
-# so that the routes of untouched nets stay.
+# so that the routes of untouched nets stay. Sign-off read 0.85 ns of slew at
+# the far end of a 1.6 mm net that the global routes put under 0.6 ns (run
+# route-09), so slews are repaired here with 40% of the limit in hand.
+set route_slew_margin 40
+
 proc repair_held_nets {} {
   free_held_ports
   estimate_parasitics -global_routing
-  repair_design -slew_margin $::slew_margin
+  repair_design -slew_margin $::route_slew_margin
   reread_modes
   estimate_parasitics -global_routing
 }
@@ -61,7 +65,7 @@ proc repair_held_nets {} {
 global_route -start_incremental
 repair_held_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_held_nets
 puts "route: [group_copies] cells joined their copy's bands after repair"
 detailed_placement

@@ -46,9 +46,10 @@ commit's, and each is closed.
 - The thread count was a Makefile variable that the command line could
   change, and no stamp held it. It is now set once in the make include and
   stands in every stamp.
-- The floorplan and placement stamps left out ``tools/tools.mk`` and the
-  hooks, and the clock tree, routing and ECO stamps left out
-  ``constraints/func.sdc`` and ``tools/tools.mk``. They now hold them.
+- The floorplan and placement stamps left out ``tools/tools.mk``, the clock
+  tree, routing and ECO stamps left out ``constraints/func.sdc`` and
+  ``tools/tools.mk``, and the ECO stamp took every hook in place of its own.
+  Each stamp now holds exactly the files that its stage reads.
 - The placement density could be set from the environment, which no stamp
   sees. It is now fixed in ``flow/config.tcl``.
 
