@@ -7,15 +7,19 @@ SHELL         := bash
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------- settings
-DESIGN    := uplink_decoder
-BUILD     := build
-SIGNOFF   := signoff/$(DESIGN).toml
+DESIGN      := uplink_decoder
+BUILD       ?= build
+DESIGN_JSON ?= design.json
+SIGNOFF     ?= signoff/$(DESIGN).toml
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_list = $(shell test -f $(DESIGN_JSON) && python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+  [d := d[key] for key in sys.argv[1:]]; print(" ".join(d))' $(1))
+RTL_FILES  := $(call design_list,files)
+TB_FILES   := $(call design_list,bench files)
 
 KIT       := $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB  := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -29,8 +33,14 @@ STAMPS     := $(BUILD)/stamps
 MACRO_LIB := $(VIEWS_DIR)/$(MACRO)_TT_1p8V_25C.lib
 MACRO_LEF := $(VIEWS_DIR)/$(MACRO).lef
 
+# The layout scripts find the netlist and their folder here.
+export NETLIST     = $(SYNTH_NETLIST)
+export SDC         = $(SYNTH_SDC)
+export RESULTS_DIR = $(LAYOUT_DIR)
+
 include tools/tools.mk
 include flow/flow.mk
+include eco/revision_b.mk
 
 # ---------------------------------------------------------------- content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
@@ -60,7 +70,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC     := $(SYNTH_DIR)/$(DESIGN).sdc
 
 $(STAMPS)/synth: $(MACRO_LIB) $(MACRO_LEF) FORCE
-	$(call stamp,$(RTL_FILES) design.json constraints/func.sdc tools/tools.mk $(SYNTHESIS_INPUTS) $(MACRO_LIB) $(MACRO_LEF))
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/tools.mk $(SYNTHESIS_INPUTS) $(MACRO_LIB) $(MACRO_LEF))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -141,21 +151,29 @@ $(PROOF_DIR)/passed: $(STAMPS)/equivalence
 equivalence: $(PROOF_DIR)/passed
 
 # ---------------------------------------------------------------- sign-off
-SIGNOFF_FILES := $(SIGNOFF) signoff/$(DESIGN).limits.toml design.json $(MODES:%=constraints/%.sdc)
-BENCH_FILES    = $(RTL_FILES) $(sort $(wildcard tb/*)) $(SIGNOFF_FILES) signoff/pending
+SIGNOFF_FILES  = $(SIGNOFF) signoff/$(DESIGN).limits.toml $(DESIGN_JSON) $(MODES:%=constraints/%.sdc)
+BENCH_FILES    = $(RTL_FILES) $(TB_FILES) tb/$(MACRO).sv $(SIGNOFF_FILES) signoff/pending
 
 $(STAMPS)/bench: FORCE
 	$(call stamp,$(BENCH_FILES))
 
 $(BUILD)/bench.passed: $(STAMPS)/bench
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 	touch $@
+
+# The design and bench checks alone, as CI runs them for revision B.
+$(BUILD)/design-bench.passed: $(STAMPS)/bench
+	signoff run $(SIGNOFF) --only design,bench --out $(BUILD)/signoff-design-bench
+	touch $@
+
+.PHONY: design-bench
+design-bench: $(BUILD)/design-bench.passed
 
 $(STAMPS)/early: $(PLACED_DEF) $(MACRO_LEF) FORCE
 	$(call stamp,$(PLACED_DEF) $(MACRO_LEF) $(SIGNOFF_FILES))
 
 $(BUILD)/early.passed: $(STAMPS)/early
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 	touch $@
 
 .PHONY: early signoff
@@ -215,14 +233,22 @@ netlist-check-cases:
 	grep -q '^CHECK FAIL reset: .*agg_valid' $(RESET_WORK)/unreset.log
 
 # ---------------------------------------------------------------- continuous integration
-.PHONY: ci ci-bench ci-flow
+.PHONY: ci ci-bench ci-flow ci-checks ci-checks-serial
 ci-bench: $(BUILD)/bench.passed
 
-ci-flow: placed-checks layout-checks check-cases scan-check reset-check netlist-check-cases
+ci-checks: placed-checks layout-checks check-cases scan-check reset-check netlist-check-cases
 
-# The proof and the early sign-off read the same placed layout and run side by side.
-ci: ci-bench ci-flow
-	$(MAKE) --no-print-directory -j 2 --output-sync=target equivalence early
+# The bench checks need only the sources, so they run beside the layout. Once
+# it is placed, the proof, the early sign-off and the own checks run side by
+# side, the own checks one after another since some share a work folder.
+ci-flow: $(PLACED_DEF) $(PLACED_NET)
+	$(MAKE) --no-print-directory -j 3 --output-sync=target equivalence early ci-checks-serial
+
+ci-checks-serial:
+	$(MAKE) --no-print-directory -j 1 ci-checks
+
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-flow rev-b-design-bench
 
 # ---------------------------------------------------------------- housekeeping
 .PHONY: clean
