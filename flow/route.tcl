@@ -51,13 +51,14 @@ report_stage_timing global_route
 # Only what the routes have broken is repaired, in an incremental session,
 # so that the routes of untouched nets stay. Sign-off read 0.85 ns of slew at
 # the far end of a 1.6 mm net that the global routes put under 0.6 ns (run
-# route-09), so slews are repaired here with 40% of the limit in hand.
-set route_slew_margin 40
+# route-09), so no wire is left longer than 1 mm unbuffered. A slew margin
+# of 40% in place of that cost 0.36 ns of setup.
+set route_max_wire 1000
 
 proc repair_held_nets {} {
   free_held_ports
   estimate_parasitics -global_routing
-  repair_design -slew_margin $::route_slew_margin
+  repair_design -slew_margin $::slew_margin -max_wire_length $::route_max_wire
   reread_modes
   estimate_parasitics -global_routing
 }
