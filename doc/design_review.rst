@@ -300,7 +300,8 @@ given for each.
      - Revision B's rules give each outcome, the next expected count, the
        consecutive misses before a return to HUNT, and frames dropped on a
        full buffer (specification, section 16).
-     - Run test=sequence of revision B (planned, specification section 17).
+     - Run test=sequence of revision B (done, revision B's bench check at
+       commit ``c095518``; specification section 17).
 
 5 Findings of the review of revision B
 ======================================
@@ -309,7 +310,7 @@ Revision B changes the architecture, so its rules (specification, section 16)
 had a review of their own against the requirements, independent of their
 writing, which worked concrete cases through them. The cases were found by
 reading the requirements and the specification, and nothing was run. Each is
-settled by a rule of section 16 and covered by a case of the planned run
+settled by a rule of section 16 and covered by a case of the run
 test=sequence, whose cases are listed in section 17 of the specification.
 
 .. list-table::
@@ -333,7 +334,7 @@ test=sequence, whose cases are listed in section 17 of the specification.
        outcome and the return are counted, it is neither received nor
        dropped, and the search resumes after its sync, as after a failed
        confirmation (section 16.3).
-     - Run test=sequence, case copy_lock (planned).
+     - Run test=sequence, case copy_lock (done, commit ``c095518``).
    * - B2
      - The run of misses was not defined in full. A re-lock that kept an old
        run returned to HUNT on one counter error. After 20 misses with
@@ -346,7 +347,7 @@ test=sequence, whose cases are listed in section 17 of the specification.
        in sequence, and holds at positions without sync. After each miss
        that adds one it is compared with the limit (``>=``), and a limit
        of 0 never returns the lane (section 16.3).
-     - Run test=sequence, case run (planned).
+     - Run test=sequence, case run (done, commit ``c095518``).
    * - B3
      - ``MISS_LIMIT`` 3, ``SEQ_MISS_LIMIT`` 1, locked with E at 10. Header
        10 has a sync bit error and is tolerated unchecked, so header 11 is
@@ -358,7 +359,7 @@ test=sequence, whose cases are listed in section 17 of the specification.
        equals the number of positions without sync since the last checked
        header is flagged and counted, but leaves the run unchanged
        (section 16.2).
-     - Run test=sequence, case sync_error (planned).
+     - Run test=sequence, case sync_error (done, commit ``c095518``).
    * - B4
      - Three flags per slot take 2,304 flip-flops over 64 slots, four
        lanes and three copies, 10.1% of revision A's 22,833. With 576 for
@@ -371,8 +372,9 @@ test=sequence, whose cases are listed in section 17 of the specification.
        codes take 1,536 flip-flops. Revision B is estimated at 2,556 added
        flip-flops (11.2%) and about 45.1% utilization at the floorplan,
        until its synthesis replaces the estimate (section 16.6).
-     - Run test=sequence, case codes (planned). Synthesis count of
-       revision B against section 16.6 (planned).
+     - Run test=sequence, case codes (done, commit ``c095518``).
+       Synthesis of revision B adds 2,568 flip-flops against the 2,556 of
+       section 16.6 (done, run rev-b-01).
    * - B5
      - ``COUNTER_CLEAR`` did not name the new counters. After misses, bit 1
        is written and ``SEQ_LOST[0]`` read, and both 0 and the old count
@@ -381,10 +383,10 @@ test=sequence, whose cases are listed in section 17 of the specification.
      - Bit 1 clears the sequence counters with the lane counters, and bit
        0 leaves them. ``0x30C + 16n`` is outside the map and ends with
        ERROR, like ``0x21C + 32n`` (sections 10.2 and 16.5).
-     - Run test=sequence, case clear (planned).
+     - Run test=sequence, case clear (done, commit ``c095518``).
 
 Rule 3 of the sequence check moves E on for a repeated counter, so a true
 duplicate that takes the place of a frame hides that frame's loss. Counters 8,
 9, 9, 11 and 12 flag only the second 9, and no loss. This is stated as a known
 limit of revision B (specification, section 16.1) and is checked as such by
-case examples of the sequence run (planned).
+case examples of the sequence run (done, commit ``c095518``).

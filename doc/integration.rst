@@ -1,0 +1,451 @@
+.. ============================================================================
+.. integration.rst : chip integration datasheet of uplink_decoder
+.. ============================================================================
+
+============================================
+Integration datasheet of ``uplink_decoder``
+============================================
+
+1 Block and views
+=================
+
+``uplink_decoder`` is the triple-redundant uplink decoder partition, one
+hardened level in sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) and the AHB-Lite clock
+``hclk`` at 40 MHz (25 ns). The block is placed in the chip as a hard macro,
+with its signal pins on met2 and met3 at the die edge and its supply pins on
+met4. Revision A passed the whole sign-off in run signoff-03, on the layout of
+run route-08. The figures of the layout that is delivered come from its own
+sign-off, run signoff-04, and are marked where they are still to be filled.
+
+``make handoff`` writes the views below into ``build/handoff`` from the final
+layout, once its GDS is built.
+
+=================================== ==================================================
+File                                Content
+=================================== ==================================================
+``uplink_decoder.gds``              Layout with the standard cells and SRAMs merged
+``uplink_decoder.lef``              Abstract, every layer up to met4 taken whole
+``uplink_decoder_ss_100C_1v60.lib`` Timing model at ss_100C_1v60
+``uplink_decoder_tt_025C_1v80.lib`` Timing model at tt_025C_1v80
+``uplink_decoder_ff_n40C_1v95.lib`` Timing model at ff_n40C_1v95
+``uplink_decoder.v``                Netlist of the final layout, scan chains included
+``uplink_decoder.spef``             Parasitics of the final layout
+``uplink_decoder_func.sdc``         Constraints of mode ``func``
+``uplink_decoder_shift.sdc``        Constraints of mode ``shift``
+=================================== ==================================================
+
+The abstract obstructs met1 to met4 over the whole outline apart from the pin
+shapes, so the chip routes over the block on met5 only. Each timing model is
+written in a session that holds its corner alone. With several corners loaded,
+every model would take the slow corner's clock-to-output and hide hold misses
+at the top. The models are written from the constraints of mode ``func``
+without ``set_driving_cell``, because the model would otherwise count the
+driving cell into every input arc. The parasitics come from the layout flow's
+own extraction, which read 0.12 ns less setup slack than sign-off in run
+signoff-03 (specification, section 15).
+
+The abstract LEF and the three timing models will be committed with the
+project, so that each later layout can be compared with the views that the
+chip was built with. The other views are rebuilt by ``make handoff``.
+
+The state of the sign-off is given below.
+
+============================= ============================== ==================================
+Check                         Last signed, run signoff-03    Delivered layout
+============================= ============================== ==================================
+Setup slack, worst            +0.124 ns (func, ss_100C_1v60) To be filled from run signoff-04
+Hold slack, worst             +0.081 ns (ff_n40C_1v95)       To be filled from run signoff-04
+LVS                           10 of 10 items pass            To be filled from run signoff-04
+DRC, kit's deck               0 markers from 236 rules       To be filled from run signoff-04
+Routing layers                met1 to met4, none on met5     To be filled from run signoff-04
+============================= ============================== ==================================
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline was frozen at RTL freeze and is shared by both revisions. Its
+figures are given below, in um from the die origin at (0, 0).
+
+==================== ============================================ ==========================
+Item                 Value                                        Source
+==================== ============================================ ==========================
+Die                  5043.44 x 1260.32 um (ratio 4.002)           Specification, 14.1
+Core                 (10.12, 13.6) to (5033.32, 1253.92)          Specification, 14.1
+Core offsets         10.12 west and east, 13.6 south, 6.4 north   Specification, 14.1
+Rows                 456                                          Specification, 14.1
+SRAM row             y = 445.725 to 843.225, macros unrotated     Specification, 14.2, and
+                                                                  the kit's SRAM abstract
+SRAM halos           10 um at the sides, 20 um north and south    Specification, 14.2
+==================== ============================================ ==========================
+
+2.2 Pins
+--------
+
+Every signal pin is 1 um long from the die edge inward, at the least width of
+its layer (0.14 um on met2, 0.30 um on met3), and centred on the nearest
+routing track. The chip's routes meet the pins at the die edge on their own
+layer. The pins are placed by edge as given below, in order from west to east
+and from south to north (specification, section 14.4).
+
+====== ====== ================================================ ==============================================
+Edge   Layer  Pins                                             Place
+====== ====== ================================================ ==============================================
+South  met2   ``elink_data[8n+7:8n]``, bit 0 to the west       Lane n under its SRAM pair, 8 pins at
+                                                               136.39 um pitch (table below)
+South  met2   ``clk``, ``rst_n``                               x = 2517.35 and 2526.09, 10 met2 tracks either
+                                                               side of the centre
+North  met2   ``agg_data[63:0]`` from bit 0, ``agg_valid``,    67 pins at 10 um pitch centred on
+              ``agg_last``, ``agg_ready``                      x = 2521.72, from 2191.67 to 2851.77
+West   met3   ``hclk``, ``hresetn``, ``hsel``, ``haddr``,      89 pins at 13.71 um pitch between y = 20
+              ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,   and 1240.32, ``hclk`` at 26.86 and
+              ``hready``, ``hrdata``, ``hreadyout``,           ``uncorrectable_error`` at 1233.18
+              ``hresp``, ``uncorrectable_error``, buses from
+              bit 0
+East   met3   ``scan_in[7:0]``, ``scan_mode``, ``scan_en``,    18 pins at 67.80 um pitch between y = 20
+              ``scan_out[7:0]``, buses from bit 0              and 1240.32, from 54.06 to 1206.66
+====== ====== ================================================ ==============================================
+
+The e-link lanes are spread over the width of their SRAM pairs, as given
+below.
+
+====== ============ ========================= =========================
+Lane   Bits         SRAM pair, x              Pins, x of bit 0 to bit 7
+====== ============ ========================= =========================
+0      7:0          142.14 to 1233.26         210.45 to 1164.95
+1      15:8         1364.82 to 2455.94        1433.13 to 2387.63
+2      23:16        2587.50 to 3678.62        2655.81 to 3610.31
+3      31:24        3810.18 to 4901.30        3878.49 to 4832.99
+====== ============ ========================= =========================
+
+The positions follow from the frozen outline and the SRAM row (specification,
+sections 14.1 and 14.2) through the pin placement of the floorplan. The
+abstract LEF holds the exact shapes and is the reference for the chip.
+
+3 Supply
+========
+
+3.1 Grid
+--------
+
+The block has one supply domain, with the nets ``VDD`` and ``VSS``. Its grid
+is given below (specification, section 14.5, and the floorplan's grid
+settings).
+
+====== ================================================ ========== =========================
+Layer  Shapes                                           Width      Pitch
+====== ================================================ ========== =========================
+met1   Rails along every row                            0.48 um    One row (2.72 um)
+met3   Bars from each SRAM ring to the straps, in the   \-         \-
+       channels beside the macros
+met4   Vertical straps, ``VDD`` and ``VSS`` in turn,    1.6 um     27.14 um for each net,
+       joined to every rail they cross                             offset 13.57 um
+met5   None                                             \-         \-
+====== ================================================ ========== =========================
+
+The met4 straps are the block's supply pins. They run over the full core
+height, except across the SRAM row, where they stop at each macro and its halo
+(y = 425.725 to 863.225 um). There the supply pins lie only in the channels
+between the macros and beyond the ends of the row.
+
+3.2 Connection to the chip
+--------------------------
+
+The block has nothing on met5, so the chip's met5 straps can cross it
+anywhere. They must be joined by via4 to the block's met4 straps of the same
+net wherever they cross them, across the whole block and not only at its
+edges. The block's IR-drop figure assumes the supply at every met4 pin shape,
+and a grid that joins fewer straps will give more drop than that figure.
+
+3.3 IR drop and power
+---------------------
+
+The drop figures and the assumptions behind them are given below.
+
+================================= ============================================ ==============================
+Figure                            Value                                        Source
+================================= ============================================ ==============================
+Static IR-drop limit, each rail   3% of the supply                             Sign-off limits
+Static drop, delivered layout     To be filled from run signoff-04             Run signoff-04, section 2
+                                  (see section 2, run signoff-04)
+Static drop, last signed          0.467% on ``VDD`` (8.41 mV), 0.468% on       Run signoff-03, section 2
+                                  ``VSS`` (8.42 mV)
+Supply in the analysis            At every met4 pin shape of the block         Run signoff-03
+SRAM power in the analysis        5 mW each, an estimate                       Sign-off limits
+Block power                       186.3 mW                                     Power check, run signoff-03
+================================= ============================================ ==============================
+
+The drop covers the block's own grid only. The drop in the chip's grid up to
+the block's met4 pins comes on top of it, and the two together must stay
+within the 3% limit. The chip's grid therefore has the rest of the 3% at the
+block's pins.
+
+4 Clocks
+========
+
+``clk`` enters at the south centre and ``hclk`` at the south end of the west
+edge. Each clock splits at its pin into one tree per copy (A, B and C) and a
+fourth, shared tree for the SRAM clock pins and the scan lockup latches
+(specification, sections 8 and 15). The pin drives one root buffer per copy,
+so the chip's clock driver and its wire to the pin serve all three copies.
+This is a residual risk of the redundancy (specification, section 8). The
+four trees of ``clk`` are balanced to one another, and the SRAM clock pins
+with the registers.
+
+The timing models give setup, hold and clock-to-output at the clock pins,
+with the insertion delay inside them. The mean insertion delay and skew of
+each tree are given below. The figures at ss_100C_1v60 are those of the clock
+report of route-08's final layout. The figures of the delivered layout will
+come from the clock report of its final layout in run signoff-04.
+
+====== ======= ======================== ================ ================ ================
+Clock  Tree    ss, route-08:            ss, delivered    tt_025C_1v80     ff_n40C_1v95
+               mean, skew (ns)
+====== ======= ======================== ================ ================ ================
+clk    A       6.419, 0.460             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+clk    B       6.523, 0.770             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+clk    C       6.483, 0.567             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+clk    Shared  6.234, 0.315             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+hclk   A       6.138, 0.038             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+hclk   B       6.161, 0.062             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+hclk   C       6.190, 0.103             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+hclk   Shared  6.170, 0.000             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
+====== ======= ======================== ================ ================ ================
+
+In route-08 the mean arrivals of the ``clk`` copies lay 0.104 ns apart, the
+skew across the copies was 0.770 ns, and the worst sink slew was 0.187 ns.
+
+5 Port budgets
+==============
+
+Each budget below is the part of the period taken outside the block in mode
+``func``. It is counted from the mean clock arrival at the block's registers,
+not from the clock pin (interface, section 2). An input arrives at most that
+long after the clock edge, and an output must be valid that long before the
+next edge. The minimum on every port is 0 ns. The block was signed off with
+every input driven by a ``sky130_fd_sc_hd__buf_2`` and every output driving
+20 fF. The budgets are those of the sign-off limits.
+
+========================== ================================================ ===== ======= ===================
+Group                      Ports                                            Dir   Clock   Budget outside
+========================== ================================================ ===== ======= ===================
+E-link lanes               ``elink_data[31:0]``                             in    clk     4.4 ns
+Aggregator ready           ``agg_ready``                                    in    clk     5.6 ns
+Aggregator beats           ``agg_data[63:0]``, ``agg_valid``, ``agg_last``  out   clk     5.6 ns
+Error flag                 ``uncorrectable_error``                          out   clk     6.8 ns
+AHB inputs                 ``hresetn``, ``hsel``, ``haddr``, ``htrans``,    in    hclk    12.5 ns
+                           ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+AHB outputs                ``hrdata``, ``hreadyout``, ``hresp``             out   hclk    12.5 ns
+Core reset and scan        ``rst_n``, ``scan_mode``, ``scan_en``,           in    clk     2.5 ns (20%)
+                           ``scan_in[7:0]``
+Scan outputs               ``scan_out[7:0]``                                out   clk     2.5 ns (20%)
+Mode ``shift``             Every port                                       \-    both    10 ns (20% of 50)
+========================== ================================================ ===== ======= ===================
+
+The block's constraint files find the register at the mean clock arrival
+through a procedure of the sign-off command, so they are read where that
+command is installed. ``rst_n`` has a bound of its own (section 6.1).
+
+6 Constraints outside the timing model
+======================================
+
+6.1 Reset bound
+---------------
+
+``rst_n`` is asserted asynchronously and released through the three reset
+synchronizers. In mode ``func`` its release is bounded to 12.5 ns into the
+synchronizers, in place of a recovery check against one ``clk`` edge. The
+block's constraints give the bound as follows.
+
+.. code-block:: tcl
+
+   set reset_synchronizers [get_pins {u_control.u_reset.u_reset_sync_copy_*.stage*/RESET_B}]
+   set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
+   set_false_path -hold -from [get_ports rst_n]
+
+The timing models leave this bound out, because it ends on pins inside the
+block, and the router warns of it when each model is written. It must
+therefore be applied at the top level, ending on the block's ``rst_n`` pin.
+The whole path from the chip's reset source to the synchronizers must stay
+within 12.5 ns. The block's sign-off timed its own part with ``rst_n``
+arriving at the pin at its input budget of 2.5 ns (section 5), so the top
+level bounds the path to the pin as below (``u_uplink_decoder`` stands for
+the block's instance).
+
+.. code-block:: tcl
+
+   set_max_delay 2.5 -ignore_clock_latency -from <reset source> -to [get_pins u_uplink_decoder/rst_n]
+   set_false_path -hold -to [get_pins u_uplink_decoder/rst_n]
+
+A larger value can be taken once the block's own delay from ``rst_n`` to the
+synchronizers is known at each corner. That delay is to be filled from run
+signoff-04.
+
+6.2 Clock crossings
+-------------------
+
+``clk`` and ``hclk`` are asynchronous (specification, section 9). Every
+crossing between them stays inside the block and passes a per-copy
+synchronizer or a register that the handshake holds still. The block bounds
+each crossing to half an ``hclk`` period and gives it no hold relation, as
+below.
+
+.. code-block:: tcl
+
+   set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+   set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+   set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+These bounds are checked in the block's sign-off (crossings, 8 of 8 in run
+signoff-03) and need no constraint at the top level.
+
+7 Scan
+======
+
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Their figures are given below, from the scan check of run route-07 (the record
+of route-08 gives the same).
+
+=========================== ==========================================
+Item                        Value
+=========================== ==========================================
+Flip-flops in the chains    22,833
+Chain 0                     2,855 flip-flops
+Chains 1 to 7               2,854 flip-flops each
+Lockup latches              2
+Shift period                50 ns on ``clk`` and ``hclk``
+=========================== ==========================================
+
+Shift is run with ``scan_mode`` and ``scan_en`` at 1. Every clock gate is then
+forced on, the reset synchronizers are bypassed, and ``scan_en`` holds every
+unit out of reset while the release registers shift (specification, section
+9). ``rst_n`` must be held high by the tester during shift. In functional use
+``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out`` carries no
+function (interface, section 2). Only the modes ``func`` and ``shift`` are
+constrained, so a capture cycle (``scan_en`` low with ``scan_mode`` high) has
+not been timed.
+
+The chains are stitched by location after placement. They run copy by copy
+(A, B, C, then the cells of no copy) and one clock after the other, in a
+serpentine through each copy's bands from south to north, so that a chain
+stays in one copy's bands. The two stages of a synchronizer stay next to each
+other. A chain changes clock only through a lockup latch, which is clocked at
+the port of the launching clock. Every chain ends on a ``clk`` register,
+because ``scan_out`` is timed on ``clk`` in mode ``func`` (run route-07). The
+order of each chain is given by the netlist of the views.
+
+8 Resets
+========
+
+The two reset domains are given below (specification, section 9).
+
+=============== =========== ===================================== ==========================================
+Domain          Reset       Assertion                             Release
+=============== =========== ===================================== ==========================================
+Core (``clk``)  ``rst_n``   Asynchronous, at once                 Through one two-stage synchronizer per
+                                                                  copy, then a release register for each
+                                                                  unit and copy one edge later
+AHB (``hclk``)  ``hresetn`` Drives the AHB domain's reset trees   Synchronous to ``hclk``, timed as an AHB
+                            directly                              input (12.5 ns, section 5)
+=============== =========== ===================================== ==========================================
+
+Every core unit leaves reset on the same edge, one cycle after the
+synchronizers. Only the 63 release registers (21 units, three copies) see the
+reset nets that cross the die. Mismatch counting starts 4 cycles after the
+release, so an ordinary reset leaves every mismatch counter at 0
+(specification, section 8). The core is ready on the eighth ``clk`` edge after
+``rst_n`` rises. The frame buffers then write all 512 words of their SRAMs in
+256 cycles, and frames that arrive before ``STATUS.BUFFER_READY`` is set are
+dropped (specification, section 4.1). While ``rst_n`` is low, ``agg_valid`` is
+low and the lanes are ignored.
+
+A pulse of ``hresetn`` must last at least one ``hclk`` cycle. An AHB reset
+alone leaves decoding, configuration and counters running.
+
+In mode ``shift``, ``scan_mode`` bypasses the synchronizers, so ``rst_n``
+reaches the release registers directly, and ``scan_en`` holds every unit out
+of reset.
+
+The first AHB access after each reset is given below (specification, section
+9, and interface, section 7).
+
+========================== ====================================================
+Event                      First access
+========================== ====================================================
+``rst_n`` rises            A transfer is taken when its address phase is
+                           sampled on the third ``hclk`` edge after the core's
+                           ready edge, or later. At the nominal clocks this is
+                           the sixth or seventh ``hclk`` edge after ``rst_n``
+                           rises, and every earlier transfer ends with ERROR.
+``rst_n`` falls            The slave sees the core reset on the third ``hclk``
+                           edge. A transfer open on that edge ends with ERROR
+                           two cycles later.
+``hresetn`` rises          A transfer is accepted in the first cycle after the
+                           reset. It completes after at least two wait states,
+                           once the handshake of any transfer cut short by the
+                           reset is idle.
+Both resets                If ``hresetn`` rises first, transfers end with
+                           ERROR until the core has left reset.
+========================== ====================================================
+
+9 Fill and density
+==================
+
+The layout is delivered with standard-cell fill (``sky130_fd_sc_hd__fill_1``,
+``fill_2``, ``fill_4`` and ``fill_8``) in the free sites of every row. The fill
+holds no decoupling capacitance. No metal fill has been drawn on any layer.
+
+Density rules were not checked. The sign-off DRC of run signoff-03 ran 236
+rules of the kit's deck without its density rules, and the inside of the SRAMs
+was left to the kit as black boxes. Metal fill over the block and the density
+check of the merged layout are left to the chip.
+
+10 SRAM figures on the typical view
+===================================
+
+The kit gives the SRAM macro a typical view only (TT, 1.8 V, 25 C). The
+figures that rest on it are given below, and each is an estimate.
+
+============================================= ============================================== =============================
+Figure                                        Basis                                          Status
+============================================= ============================================== =============================
+Timing of paths to and from the SRAMs         TT view at every corner, with cell delays      Signed on that basis in run
+                                              derated by 0.90 early and 1.10 late in place   signoff-03
+                                              of 0.95 and 1.05
+Transition at the SRAM address and mask pins  0.75 ns, the constraints' limit, in place of   Reason given in the sign-off
+                                              the 0.04 ns of the view                        configuration
+Timing models at ss and ff                    TT view of the SRAM in each corner's session   As for the timing above
+IR drop                                       SRAM power set by estimate (section 3.3)       Estimate, not from a view
+============================================= ============================================== =============================
+
+The figures will change if the kit gains corner views of the macro, and they
+are then to be taken again at every corner.
+
+11 Revision A and revision B
+============================
+
+Revision B adds frame-sequence checking (specification, section 16). Both
+revisions have the same pins, outline, SRAM places and power grid, and
+revision B's sign-off checks its ports, pins, pin order and outline against
+revision A's routed layout. Either revision can therefore be placed in the
+same spot of the chip with the same wiring. The differences are given below.
+
+================================================ ========================= ========================================= ==========================
+Item                                             Revision A                Revision B                                Source
+================================================ ========================= ========================================= ==========================
+``LOCK_CFG[15:12]``                              Reads 0                   ``SEQ_MISS_LIMIT``, reset 0               Specification, 16.3
+``0x300 + 16n`` to ``0x308 + 16n``               Outside the map, ERROR    ``SEQ_LOST[n]``, ``SEQ_REPEATED[n]`` and  Specification, 10.2 and
+                                                                           ``SEQ_OUT_OF_ORDER[n]``, in that order    16.5
+Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Sequence outcome, bit 34 lost, 33         Specification, 2.6 and
+                                                                           repeated, 32 out of order                 16.4
+Cells after synthesis                            72,802 (run route-08)     80,574 (run rev-b-01)                     Synthesis
+Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-01)                     Synthesis
+Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       From revision B's sign-off                \-
+================================================ ========================= ========================================= ==========================
+
+Revision B needs its own timing models, because its logic and its layout
+differ from revision A's inside the same outline.

@@ -107,7 +107,7 @@ listed in section 14.1 of the specification (commits `9a43763` and
 | `flow/` | Floorplan, grid, scan, placement and later stages |
 | `checks/`, `scripts/` | The project's own checks of the placed and routed layout |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration datasheet, design review |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Tool versions, the make include, synthesis script and equivalence job (see `tools/README.rst`) |
 
