@@ -45,10 +45,12 @@ include eco/revision_b.mk
 # ---------------------------------------------------------------- content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
 # that depends on it is redone for new content and never for a new date.
+# The new sums go to a file of the shell's own, since CI's side-by-side makes
+# check the same stamps at once.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); { $(TOOL_VERSIONS); } 2>&1 | grep -v '^generated-by'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1); { $(TOOL_VERSIONS); } 2>&1 | grep -v '^generated-by'; } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
