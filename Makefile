@@ -33,7 +33,7 @@ STAMPS     := $(BUILD)/stamps
 MACRO_LIB := $(VIEWS_DIR)/$(MACRO)_TT_1p8V_25C.lib
 MACRO_LEF := $(VIEWS_DIR)/$(MACRO).lef
 
-# The layout scripts find the netlist and their folder here.
+# The layout scripts find the synthesized netlist and their folder here.
 export NETLIST     = $(SYNTH_NETLIST)
 export SDC         = $(SYNTH_SDC)
 export RESULTS_DIR = $(LAYOUT_DIR)
@@ -195,10 +195,10 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 # ---------------------------------------------------------------- checks of the netlists
 # Shift through every scan chain, and a four-state reset run. They read the
-# netlists as they stand and never rebuild them. NETLIST is the routed one
-# when it exists. Icarus runs the same testbenches (ICARUS_SIMULATION), about
+# netlists as they stand and never rebuild them. CHECK_NETLIST is the routed
+# one when it exists. Icarus runs the same testbenches (ICARUS_SIMULATION), about
 # 75 times slower on the scan flush.
-NETLIST            ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(PLACED_NET))
+CHECK_NETLIST      ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(PLACED_NET))
 SCAN_WORK          := $(BUILD)/scan_check
 RESET_WORK         := $(BUILD)/reset_check
 SCAN_SIMULATION    ?= $(NETLIST_SIMULATION)
@@ -207,22 +207,22 @@ ICARUS_SIMULATION  := iverilog -g2012 -s {top} -o {work}/netlist.vvp -f {files} 
 
 .PHONY: scan-check reset-check netlist-check-cases
 scan-check:
-	python3 scripts/scan_check.py $(NETLIST) --report $(LAYOUT_DIR)/place.log \
+	python3 scripts/scan_check.py $(CHECK_NETLIST) --report $(LAYOUT_DIR)/place.log \
 	  --work $(SCAN_WORK)/netlist --simulator '$(SCAN_SIMULATION)'
 
 reset-check:
-	python3 scripts/reset_check.py $(SYNTH_NETLIST) $(NETLIST) --work $(RESET_WORK) \
+	python3 scripts/reset_check.py $(SYNTH_NETLIST) $(CHECK_NETLIST) --work $(RESET_WORK) \
 	  --simulator '$(RESET_SIMULATION)'
 
 # Each check must fail on a broken copy of the netlist.
 netlist-check-cases:
-	python3 tests/break_scan_chain.py $(NETLIST) $(SCAN_WORK)/swapped.v --swap 0 2
+	python3 tests/break_scan_chain.py $(CHECK_NETLIST) $(SCAN_WORK)/swapped.v --swap 0 2
 	python3 scripts/scan_check.py $(SCAN_WORK)/swapped.v --report $(LAYOUT_DIR)/place.log \
 	  --work $(SCAN_WORK)/swapped --simulator '$(SCAN_SIMULATION)' > $(SCAN_WORK)/swapped.log || true
 	tail -1 $(SCAN_WORK)/swapped.log
 	grep -q '^CHECK FAIL' $(SCAN_WORK)/swapped.log
 	grep -q '^scan check: chain 0 [0-9]* wrong' $(SCAN_WORK)/swapped.log
-	python3 tests/break_scan_chain.py $(NETLIST) $(SCAN_WORK)/cut.v --cut 5
+	python3 tests/break_scan_chain.py $(CHECK_NETLIST) $(SCAN_WORK)/cut.v --cut 5
 	python3 scripts/scan_check.py $(SCAN_WORK)/cut.v --report $(LAYOUT_DIR)/place.log \
 	  --work $(SCAN_WORK)/cut --simulator '$(SCAN_SIMULATION)' > $(SCAN_WORK)/cut.log || true
 	tail -1 $(SCAN_WORK)/cut.log
