@@ -16,6 +16,7 @@ set antenna_margin    30
 set diode_master      sky130_fd_sc_hd__diode_2
 set filler_masters    {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set port_buffer       sky130_fd_sc_hd__buf_4
+set eco_cap_margin    20
 
 # ---------------------------------------------------------------- design
 read_corner_views
@@ -113,6 +114,15 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 if {![hook eco_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+
+# Slew and load on the extracted wires, with the held ports free as in the
+# other stages. After routing, sign-off found one SRAM output at 32.8 fF
+# against its 27.6 fF and a 1.6 mm net at 0.79 ns of slew, which the global
+# routes had met (run route-09). A slew margin of 40% here buffered 1,211
+# nets and lost 3.8 ns of setup.
+free_held_ports
+repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
+reread_modes
 
 set added 0
 set resized 0

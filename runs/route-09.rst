@@ -18,6 +18,8 @@ Pass Routing and ECO stage
 2    ECO repairs setup only; slews on the global routes with 20% in hand
 3    As 2, with slews on the global routes repaired with 40% in hand
 4    As 2, with no wire over 1 mm left unbuffered on the global routes
+5    As 4, and the ECO repairs slews with 40% and loads with 20% in hand
+6    As 4, and the ECO repairs slews with 20% and loads with 20% in hand
 ==== ========================================================================
 
 2. Result
@@ -58,7 +60,21 @@ loads, and sign-off read 0.846 ns at the loads. A 40% slew margin on the
 global routes (pass 3) cost 0.36 ns of setup, while a 1 mm limit on unbuffered
 wire (pass 4) added 621 buffers in 527 nets and routed at +0.487 ns. Pass 4 is
 the flow of commit ``27c992a``, signed off from a clean checkout in
-signoff-04.
+signoff-04, and pass 6 that of the commit after it.
+
+Sign-off of pass 4 read +0.559 ns setup and +0.103 ns hold, with the same
+net at 0.790 ns of slew on four pins and one SRAM output
+(``g_lane[1].u_buffer.u_sram_odd.u_macro/dout0[12]``) at 32.78 fF against
+its 27.56 fF. The flow's extraction had met both. An electrical repair in the
+ECO with 40% of the slew limit in hand (pass 5) buffered 1,211 nets and read
+-3.293 ns of setup in the flow. With 20% of the slew limit and 20% of the
+load limit in hand (pass 6) it added 19 buffers and resized 21 cells, and the
+flow read +0.484 / +0.112 ns. Sign-off of pass 6 read +0.564 ns setup and
++0.103 ns hold, with the load and the four pins mended and one pin left over
+the limit, the input of a buffer that the repair put on that net, at
+0.784 ns against 0.75. That pin stands in ``signoff/pending``. The flow's
+extraction reads long wires about 30% faster than sign-off's, which is the
+cause to mend next.
 
 The ECO's setup repair, limited to sizing and buffering, changed no cell in
-passes 2 and 4, where 23 endpoints were under the margin by 2.7 ns in all.
+passes 2, 4 and 6, where 23 endpoints were under the margin by 2.7 ns in all.
