@@ -10,10 +10,11 @@ lane's SRAM pair were built from the netlist of route-08 and compared with
 route-08's floorplan, whose logic forms one cloud at the middle of the strip.
 Each column is a set of fenced regions, one per copy, cut from that copy's
 bands, so the separation of the copies is kept. The baseline is build 1 of
-repeat-01 (route-08's flow), and attempts 2 to 4 and the kept floorplan
+repeat-01 (route-08's flow), and tries 2 to 4 and the kept floorplan
 (route-09) repaired with 0.35 ns of setup margin from the clock tree on.
-The settings of attempt 4 are kept in ``runs/floorplan-02.patch``, against
-the commit that records this run.
+The settings of try 4 are kept in ``runs/floorplan-02.patch``, against the
+commit that records this run, and its placement is drawn in
+``runs/floorplan-02.png``.
 
 =====  =============================================================
 Try    Floorplan

@@ -7,6 +7,8 @@ rev-b-01: revision B, synthesis and floorplan
 ``make rev-b-synth rev-b-floorplan`` applied ``eco/revision_b.patch`` to a
 copy of revision A's sources at commit ``c095518``, synthesized it and built
 its floorplan in ``build/b`` with revision A's frozen outline and scripts.
+``make rev-b-eco rev-b-routed-checks`` then laid it out through the ECO stage
+with the flow of commit ``fe4709f`` (the patch unchanged).
 
 2. Result
 ---------
@@ -41,7 +43,49 @@ The die area and every pin of the floorplan DEF equal those of revision A's
 floorplan built from commit ``27c992a``. The SRAMs stand where revision A has
 them.
 
-3. Not yet run
+3. Layout
+---------
+
+The flow's slack at each stage is given below, at the worst mode and corner.
+
+=========================  =====================  ========================
+Stage                      Setup / hold (ns)      Other figures
+=========================  =====================  ========================
+Clock tree                 +0.963 / +0.101
+Global routes, repaired    +0.391 / +0.093        4,949 congestion entries
+                                                  before repair, 10,345
+                                                  after
+Routed                     +0.806 / +0.090        0 router DRC markers,
+                                                  0 antenna violations,
+                                                  7,748,081 um of wire
+After the ECO              +0.802 / +0.090        11 cells added, 8 resized
+=========================  =====================  ========================
+
+The routed layout is drawn in ``runs/rev-b-01.png``. It holds 115,357 cells at 50.79% utilization by the
+project's script (revision A: 47.97% in route-08). The copy-separation check
+passed with 8,744 triples at 10.88 um at the closest and no clock cell
+serving two copies. At ss_100C_1v60 the ``clk`` trees reach the registers in
+5.33 to 6.19 ns, with the copies' means 0.147 ns apart.
+
+4. Sign-off, partial
+--------------------
+
+``signoff run signoff/uplink_decoder_b.toml --only frozen,slack,electrical``
+read the routed layout against revision A's final DEF of run signoff-04:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 388 s
+   PASS  electrical   19 of 19 items passed, 1024 s
+   PASS  slack        48 of 48 items passed, 1029 s
+   figures: period_ns=12.5 setup_slack_ns=0.82034 hold_slack_ns=0.08475
+
+Ports, pins, pin order and outline are the same as revision A's. Setup is
++0.820 ns and hold +0.085 ns at the worst mode and corner, and every slew
+and load is within its limit.
+
+5. Not yet run
 --------------
 
-Placement, clock trees, routing, the ECO stage and revision B's sign-off.
+Revision B's full sign-off, the hand-off views and ``make signoff`` from a
+clean checkout for both revisions.
