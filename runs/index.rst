@@ -33,6 +33,12 @@ eco-01            routed, ECO    +0.325     0      +0.077     n/a               
 route-06          global route   -1.052     -4.12  +0.106     5,884 (none on raw)         n/a    2,925,532 um2 (47 %)
 route-07          routed, ECO    +0.376     0      +0.092     6,318 (none on raw)         0      2,920,795 um2 (47 %)
 route-08          routed, ECO    +0.007     0      +0.072     5,253 (none on raw)         0      2,988,791 um2 (48 %)
+floorplan-02, 1   global route   n/a        n/a    n/a        overflow, 18,507 entries    n/a    stopped
+floorplan-02, 4   global route   -0.382     n/a    +0.116     5,904 entries               n/a    stopped at the gate
+route-09, pass 2  routed, ECO    +0.410     0      +0.019     4,211 entries               0      2,988,725 um2 (48 %)
+route-09, pass 6  routed, ECO    +0.484     0      +0.112     see signoff-04              0      see signoff-04
+signoff-04        routed, ECO    +0.487     0      +0.108     see record                  0      see record
+rev-b-01          routed, ECO    +0.802     0      +0.090     10,345 entries              0      3,164,278 um2 (51 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -76,3 +82,19 @@ signoff-03 is the whole sign-off of route-08, in the working build of commit
 recorded in ``runs/signoff.csv``, which the sign-off command writes with
 ``--record``.
 
+repeat-01 and repeat-02 each built one commit twice from clean checkouts and
+found equal files at every stage. floorplan-02 compares four floorplans with
+lane columns at the SRAM pairs with route-08's, and keeps route-08's.
+route-09 adds the 0.35 ns setup margin and the ECO's timing and electrical
+repair in six passes, with sign-off's slack of each. From floorplan-02 on,
+congestion counts the global router's report entries.
+
+signoff-04 is ``make signoff`` from a clean checkout of commit ``27c992a``
+(route-09, pass 4). The sign-off command passed 27 checks, among them slack
+(+0.559 ns setup, +0.103 ns hold), LVS and IR drop (0.468 %), and failed
+electrical (four slews and one SRAM load on two nets) and drc (one npc.2
+marker). The project's scan flush read the wrong netlist there, a Makefile
+fault since mended. Its figures renew ``runs/signoff.csv``.
+
+rev-b-01 is revision B, synthesized and laid out in revision A's frozen
+floorplan from the patch in ``eco/``.

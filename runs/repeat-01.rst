@@ -15,19 +15,19 @@ built a third time on 4 threads from the same floorplan database.
 Every stage gave the same files in both builds. The sums, cut to 16 digits,
 and the flow's slack at each stage are given below.
 
-=================================  ==================  ==================
-Output                             Build 1             Build 2
-=================================  ==================  ==================
-``synth/uplink_decoder.v``         ``cbbcaacc6fb746db``  ``cbbcaacc6fb746db``
-``layout/floorplan.def``           ``de60ff1e7953656e``  ``de60ff1e7953656e``
-``layout/placed.def``              ``697ab305959ae480``  ``697ab305959ae480``
-``layout/cts.def``                 ``fde74dec02178161``  ``fde74dec02178161``
-``layout/routed.def``              ``9174a4dcf123a376``  ``9174a4dcf123a376``
-Clock tree, setup / hold           +0.153 / +0.102 ns  +0.153 / +0.102 ns
-Global route repaired              -0.003 / +0.103 ns  -0.003 / +0.103 ns
-Routed, setup / hold               +0.007 / +0.088 ns  +0.007 / +0.088 ns
-Signal wire length                 6,923,417 um        6,923,417 um
-=================================  ==================  ==================
+==========================  ====================  ====================
+Output                      Build 1               Build 2
+==========================  ====================  ====================
+``synth/uplink_decoder.v``  ``cbbcaacc6fb746db``  ``cbbcaacc6fb746db``
+``layout/floorplan.def``    ``de60ff1e7953656e``  ``de60ff1e7953656e``
+``layout/placed.def``       ``697ab305959ae480``  ``697ab305959ae480``
+``layout/cts.def``          ``fde74dec02178161``  ``fde74dec02178161``
+``layout/routed.def``       ``9174a4dcf123a376``  ``9174a4dcf123a376``
+Clock tree, setup / hold    +0.153 / +0.102 ns    +0.153 / +0.102 ns
+Global route repaired       -0.003 / +0.103 ns    -0.003 / +0.103 ns
+Routed, setup / hold        +0.007 / +0.088 ns    +0.007 / +0.088 ns
+Signal wire length          6,923,417 um          6,923,417 um
+==========================  ====================  ====================
 
 The routed figures equal those of route-08, which was built from the same
 files. The placement on 4 threads differed from the one on 8 threads only in
