@@ -41,7 +41,7 @@ route-09 (working build, sign-off's slack and electrical checks only).
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-04 |
 | Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-04 |
 | Repeatable build | two clean builds equal | equal files at every stage through the ECO (`routed.def` `da9adbb5`, `final.def` `65b330ad`) | repeat-02 |
-| CI time | < 20 min | 14 min 7 s on a loaded machine, revision B's bench included | `.ci/run`, commit `9b1eb98` |
+| CI time | < 20 min | 14 min 7 s on a loaded machine (commit `9b1eb98`), 11 min 35 s (commit `f943dce`), revision B's bench included | `.ci/run`, clean checkout, empty `HOME` |
 
 ## Status
 
