@@ -181,13 +181,27 @@ $(BUILD)/early.passed: $(STAMPS)/early
 .PHONY: early signoff
 early: $(BUILD)/early.passed
 
-# Every stage from a clean checkout to the GDS, ECO included, then the
-# sign-off command and the project's own checks of the final layout. The own
-# checks run whatever the verdict, and either failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both revisions from a clean checkout. Revision A is built to the GDS, ECO
+# included, with its hand-off views; its sign-off and own checks then run
+# while revision B is built in revision A's floorplan, and revision B is
+# signed off last, since two whole sign-offs side by side don't fit in
+# memory. Each revision's own checks run whatever its verdict, and any
+# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+REV_B_BUILD_LOG = $(BUILD)/rev-b-build.log
 
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory handoff > $(BUILD)/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff.log; exit 1; }
+	status=0; \
+	{ $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff > $(REV_B_BUILD_LOG) 2>&1; } & build_b=$$!; \
+	$(MAKE) --no-print-directory revision-signoff || status=1; \
+	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
+	$(MAKE) --no-print-directory rev-b-revision-signoff || status=1; \
+	exit $$status
+
+# One revision: the sign-off command, then the own checks of its layout.
+.PHONY: revision-signoff
+revision-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory layout-checks routed-checks clock-report scan-check reset-check || status=1; \

@@ -8,7 +8,7 @@ REV_B_BUILD := $(BUILD)/b
 REV_B_SRC   := $(REV_B_BUILD)/src
 REV_B_PATCH := eco/revision_b.patch
 REV_B_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B_BUILD) DESIGN_JSON=$(REV_B_SRC)/design.json \
-  SIGNOFF=signoff/$(DESIGN)_b.toml
+  SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b
 
 # ---------------------------------------------------------------- sources
 $(STAMPS)/rev-b-src: FORCE

@@ -111,3 +111,13 @@ reason = "Every transition of the engine names one of its seven states, and the 
 module = "uld_chien"
 text   = ["count_next = (3'(count_base) + 3'(found) > 3'd3)"]
 reason = "Lambda has degree 3 or less and a nonzero constant term, so a frame has at most three roots and the count never passes 3 (specification, section 5)"
+
+# hand-off views, committed by make views from a build of this commit
+
+[[rebuilt]]
+committed = "views/revision_a/uplink_decoder.lef"
+built     = "build/handoff/uplink_decoder.lef"
+
+[[rebuilt]]
+committed = "views/revision_a/uplink_decoder_*.lib"
+built     = "build/handoff/uplink_decoder_*.lib"

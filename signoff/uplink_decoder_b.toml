@@ -98,3 +98,13 @@ reason = "Lockup latches where a scan chain passes from the clk registers to the
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "htrans[0] only tells a sequential transfer from a non-sequential one, and the register slave handles both alike"
+
+# hand-off views, committed by make views from a build of this commit
+
+[[rebuilt]]
+committed = "views/revision_b/uplink_decoder.lef"
+built     = "build/b/handoff/uplink_decoder.lef"
+
+[[rebuilt]]
+committed = "views/revision_b/uplink_decoder_*.lib"
+built     = "build/b/handoff/uplink_decoder_*.lib"
