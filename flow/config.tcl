@@ -40,6 +40,13 @@ set tie_master      sky130_fd_sc_hd__conb_1
 set lockup_master   sky130_fd_sc_hd__dlxtn_1
 set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# NPC shapes of these cells leave a notch under 0.27 um (npc.2) beside some
+# neighbours: conb_1 beside o21ai_0, and3_1 and a21boi_2, and and2_0 to the
+# right of buf_1, clkbuf_1, o21ai_0, o21ai_1, a21boi_0, a32oi_1, a222oi_1 and
+# a311oi_1 (scripts/npc_pairs.py over the cells of run signoff-04). Each gets
+# one site free on both sides in every legalization.
+set npc_padded_masters [list $tie_master sky130_fd_sc_hd__and2_0]
+
 # ---------------------------------------------------------------- floorplan
 set target_utilization  0.43
 set die_aspect          4.0
@@ -99,7 +106,66 @@ set hold_margin         0.10
 set place_setup_margin  0.0
 set setup_margin        0.35
 set slew_margin         20
-set rc_rules_file       $platform_dir/rcx_patterns.rules
+
+# ---------------------------------------------------------------- extraction
+# Each corner is extracted with the kit's own rules for it: the slow corner
+# with the largest wire resistance and capacitance, the fast one with the
+# least. Each mode's scene of a corner then times that corner's file. A single
+# nominal extraction read a 1 mm wire's slew about 20% short of the slow
+# corner's (run route-10). Cut resistances come from the kit's nominal
+# technology LEF, since the layout's LEF gives none.
+set rc_rules_dir    $kit_dir/../libs.tech/openlane
+set rc_corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set cut_lef_file    $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+proc set_cut_resistance {} {
+  set channel [open $::cut_lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set tech [ord::get_db_tech]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line - name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE CUT ;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line - ohms]} {
+      set db_layer [$tech findLayer $layer]
+      if {$db_layer ne "NULL"} {
+        $db_layer setResistance $ohms
+        incr count
+      }
+    } elseif {[regexp {^\s*END (\S+)} $line - name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  # mcon, via, via2, via3 and via4
+  if {$count != 5} { error "$count cut resistances read from $::cut_lef_file, not 5" }
+}
+
+# Writes PREFIX_CORNER.spef for each corner and times every scene with its
+# corner's file.
+proc extract_corners {prefix} {
+  set_cut_resistance
+  foreach {corner rules} $::rc_corner_rules {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef ${prefix}_$corner.spef
+  }
+  read_corner_spefs $prefix
+}
+
+proc read_corner_spefs {prefix} {
+  foreach {mode file} $::mode_sdc_files {
+    foreach corner $::corner_names {
+      read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
+    }
+  }
+}
 
 # ---------------------------------------------------------------- views
 proc read_views {} {
@@ -161,6 +227,17 @@ proc reread_modes {} {
   foreach {mode file} $::mode_sdc_files {
     read_sdc -mode $mode $file
   }
+}
+
+# The SDC's design-wide slew limit, read from the constraints of mode func.
+proc sdc_max_transition {} {
+  set channel [open [dict get $::mode_sdc_files func]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $text - limit]} {
+    error "no design-wide set_max_transition in [dict get $::mode_sdc_files func]"
+  }
+  return $limit
 }
 
 # ---------------------------------------------------------------- held ports

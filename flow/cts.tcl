@@ -33,7 +33,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # ---------------------------------------------------------------- control inputs
 # Placement has built the tree of scan_en already; the report shows it before

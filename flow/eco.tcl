@@ -27,9 +27,9 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
-read_spef $results_dir/routed.spef
+read_corner_spefs $results_dir/routed
 report_stage_timing eco_start
 
 # ---------------------------------------------------------------- unbuffered outputs
@@ -101,54 +101,10 @@ foreach bterm $bare_ports {
 }
 puts "eco: [llength $new_cells] outputs got a buffer"
 
-# ---------------------------------------------------------------- timing repair
-# Setup is repaired on the extracted wires by sizing and buffering alone, so
-# that no cell moves and no connection changes except at new buffers. Added
-# and resized cells are then the only ones legalized, and their nets the only
-# ones routed again. The hook holds the router's own options for that. Hold
-# is left as routed: hold cells added here to reach the margin left slews
-# over the limit on long wires, and a pass of electrical repair after them
-# cost 0.7 ns of setup (run route-09).
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-if {![hook eco_repair]} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-}
-
-# Slew and load on the extracted wires, with the held ports free as in the
-# other stages. After routing, sign-off found one SRAM output at 32.8 fF
-# against its 27.6 fF and a 1.6 mm net at 0.79 ns of slew, which the global
-# routes had met (run route-09). A slew margin of 40% here buffered 1,211
-# nets and lost 3.8 ns of setup.
-free_held_ports
-repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
-reread_modes
-
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } else {
-    continue
-  }
-  lappend new_cells $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets $net }
-  }
-}
-if {[dict size $masters] + $added != [llength [$block getInsts]]} {
-  error "eco: timing repair removed cells, which this stage can't reroute"
-}
-puts "eco: timing repair added $added cells and resized $resized"
 puts "eco: [group_copies] cells joined their copy's bands"
 
 # ---------------------------------------------------------------- placement
-# Every other cell is locked, so legalization moves only new and resized cells.
+# Every other cell is locked, so legalization moves only the port buffers.
 set movable [dict create]
 foreach inst $new_cells { dict set movable $inst 1 }
 set locked {}
@@ -195,6 +151,217 @@ if {$antennas > 0} {
 }
 puts "eco: $antennas antenna violations after detailed route"
 
+# ---------------------------------------------------------------- repair on the routed wires
+# Setup, slew and load are repaired on the slow corner's extracted wires in
+# rounds, each routed and extracted again, and a round that loses is undone.
+# Sign-off read 0.79 ns of slew on a 1.6 mm net that the global routes had
+# met (run route-09), and it reads the slew of a long wire about 20% slower
+# than the router's timer on the same parasitics, so slews are repaired with
+# 20% in hand. Repairs made in one pass before routing, with every other cell
+# locked, took detours on their new wires and lost up to 3.4 ns of setup (run
+# route-10). Setup is repaired to 0 on the slow corner's extraction, which
+# reads about 0.3 ns under sign-off on these layouts (run route-10). Hold is left
+# as routed: hold cells added here left slews over the limit on long wires
+# (run route-09). The hook holds the router's own command for the rounds;
+# without it the stage leaves the layout as routed.
+set_cut_resistance
+set eco_rc_rules $rc_rules_dir/rules.openrcx.sky130A.[dict get $rc_corner_rules [lindex $corner_names 0]].calibre
+set eco_slew_margin 20
+if {![hook eco_repair]} {
+  puts "eco: no repair hook, the routed layout is left as it is"
+}
+puts "eco: [group_copies] cells joined their copy's bands after the routed repair"
+
+# ---------------------------------------------------------------- nets split for OpenROAD's slews
+# The router's timer read 0.37 ns at a buffer input where sign-off read
+# 0.85 ns on the same parasitics: it counts less of a long resistive wire's
+# load at the driver (run route-10). OpenROAD's timer reads the layout here
+# at the slow corner with the held ports free (scripts/slew_list.tcl), and
+# each net with a pin over the share below of the SDC's limit is mended in
+# one of two ways. A buffer or an inverter of drive 1 or 2 whose loads all
+# lie within 200 um is sized up one step: one buf_1 read 0.68 ns at its
+# output, and 1.26 ns once a buf_8 stood on its short wire, while a buf_8 on
+# its input loaded the gate before it to 1.24 ns (run route-10). Any other net
+# gets a buf_8 halfway between its driver and the middle of its loads, which
+# mended the three pins that sign-off read over the limit. OpenROAD's timer
+# read those three pins within 0.01 ns of sign-off on the flow's extraction,
+# so 5% is kept in hand: at 10%, two pins at 0.68 ns were mended into 1.16 ns
+# on a gate whose neighbourhood is full (run route-10). The changed cells
+# are legalized with every other cell locked and their nets routed again, in
+# up to three rounds; a fourth reading is reported.
+set split_share  0.95
+set split_buffer sky130_fd_sc_hd__buf_8
+set short_net    200.0
+set split_dir    $results_dir/eco_slews
+file mkdir $split_dir
+
+proc openroad_slew_pins {round} {
+  set def  $::split_dir/round_$round.def
+  set spef $::split_dir/round_$round.spef
+  set list $::split_dir/round_$round.txt
+  write_def $def
+  define_process_corner -ext_model_index 0 [lindex $::corner_names 0]
+  extract_parasitics -ext_model_file $::eco_rc_rules
+  write_spef $spef
+  set ::env(SLEW_DEF)   $def
+  set ::env(SLEW_SPEF)  $spef
+  set ::env(SLEW_LEFS)  $::lef_files
+  set ::env(SLEW_LIBS)  [list $::kit_lib_dir/sky130_fd_sc_hd__[lindex $::corner_names 0].lib \
+                              $::views_dir/${::sram_master}_TT_1p8V_25C.lib]
+  set ::env(SLEW_SDC)   [dict get $::mode_sdc_files func]
+  set ::env(SLEW_HELD)  $::held_ports
+  set ::env(SLEW_LIMIT) [sdc_max_transition]
+  set ::env(SLEW_SHARE) $::split_share
+  set ::env(SLEW_OUT)   $list
+  exec openroad -no_splash -exit $::project_dir/scripts/slew_list.tcl > $::split_dir/round_$round.log 2>@1
+  set channel [open $list]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} { lappend pins [lindex $line 0] }
+  }
+  close $channel
+  return $pins
+}
+
+proc split_net {sta_net} {
+  set net [[ord::get_db_block] findNet [get_full_name $sta_net]]
+  if {$net eq "NULL"} { error "eco: net [get_full_name $sta_net] not in the database" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver ""
+  set loads 0
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    set xy [$iterm getAvgXY]
+    if {![lindex $xy 0]} { error "eco: a pin of [$net getName] has no shape" }
+    if {[$iterm isOutputSignal]} {
+      set driver $xy
+    } else {
+      incr loads
+      set sx [expr {$sx + [lindex $xy 1]}]
+      set sy [expr {$sy + [lindex $xy 2]}]
+    }
+  }
+  set load_pins {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "input"} { lappend load_pins $pin }
+  }
+  if {$driver eq "" || $loads == 0 || [llength $load_pins] != $loads} {
+    puts "eco: net [$net getName] has a port or no cell driver and is left as it is"
+    return ""
+  }
+  set x [expr {([lindex $driver 1] + $sx / $loads) / 2.0 / $dbu}]
+  set y [expr {([lindex $driver 2] + $sy / $loads) / 2.0 / $dbu}]
+  set buffer [insert_buffer -load_pins $load_pins -buffer_cell $::split_buffer -location [list $x $y] \
+    -buffer_name slew_split -net_name slew_split_net]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# The same cell one step stronger, for a buffer or an inverter of drive 1 or 2.
+proc stronger_driver {master} {
+  if {![regexp {^(sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv))_([12])$} $master - stem kind drive]} { return "" }
+  return ${stem}_[expr {2 * $drive}]
+}
+
+# Longest distance, in um, from the net's driver to one of its loads.
+proc net_reach {net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set points {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set xy [$iterm getAvgXY]
+    if {[$iterm isOutputSignal]} { set driver $xy } else { lappend points $xy }
+  }
+  if {$driver eq ""} { return 1e9 }
+  set reach 0.0
+  foreach xy $points {
+    set d [expr {(abs([lindex $xy 1] - [lindex $driver 1]) + abs([lindex $xy 2] - [lindex $driver 2])) / double($dbu)}]
+    if {$d > $reach} { set reach $d }
+  }
+  return $reach
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [openroad_slew_pins $round]
+  puts "eco: round $round, [llength $pins] pins over [expr {$split_share * 100}]% of the slew limit by OpenROAD's timer"
+  if {[llength $pins] == 0} { break }
+  if {$round == 4} {
+    puts "eco: left over the share after three rounds: [join $pins {, }]"
+    break
+  }
+  set nets [dict create]
+  foreach pin $pins {
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $sta_pin] != 1} {
+      puts "eco: $pin is no cell pin and is left as it is"
+      continue
+    }
+    set net [get_nets -of_objects $sta_pin]
+    if {[llength $net] != 1} { error "eco: no net found for $pin" }
+    dict set nets [get_full_name $net] $net
+  }
+  remove_fillers
+  global_route -start_incremental
+  set split_cells {}
+  set split_nets {}
+  dict for {name net} $nets {
+    set inst ""
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} { continue }
+      set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$driver eq "NULL" || [$driver isDoNotTouch]} { continue }
+      set master [stronger_driver [[$driver getMaster] getName]]
+      if {$master ne "" && [net_reach [$block findNet [get_full_name $net]]] <= $short_net} {
+        replace_cell [get_cells -of_objects $pin] $master
+        set inst $driver
+      }
+    }
+    if {$inst eq ""} { set inst [split_net $net] }
+    if {$inst eq ""} { continue }
+    lappend split_cells $inst
+    foreach iterm [$inst getITerms] {
+      set touched [$iterm getNet]
+      if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL"} { lappend split_nets $touched }
+    }
+  }
+  puts "eco: round $round mended [llength $split_cells] nets"
+  puts "eco: [group_copies] cells joined their copy's bands"
+  set movable [dict create]
+  foreach inst $split_cells { dict set movable $inst 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach net [lsort -unique $split_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_split_congestion.rpt
+  detailed_route \
+    -output_drc           $reports_dir/eco_split_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer    $max_routing_layer \
+    -verbose              1
+  set antennas [check_antennas -report_file $reports_dir/eco_split_antennas.rpt]
+  if {$antennas > 0} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    check_placement -verbose
+    global_connect
+    detailed_route \
+      -output_drc           $reports_dir/eco_split_drc.rpt \
+      -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer    $max_routing_layer \
+      -verbose              1
+    set antennas [check_antennas -report_file $reports_dir/eco_split_antennas.rpt]
+  }
+  puts "eco: $antennas antenna violations after round $round"
+}
+
 # ---------------------------------------------------------------- fill
 filler_placement $filler_masters
 global_connect
@@ -211,9 +378,7 @@ write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # ---------------------------------------------------------------- reports
-extract_parasitics -ext_model_file $rc_rules_file
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+extract_corners $results_dir/final
 report_stage_timing final
 report_clock_insertion $reports_dir/final_clocks.rpt
 free_held_ports

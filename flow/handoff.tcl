@@ -21,7 +21,7 @@ read_db $results_dir/final.odb
 # would otherwise count into every input arc.
 set ::clock_tree_built 1
 read_sdc $handoff_dir/view.sdc
-read_spef $results_dir/final.spef
+read_spef $results_dir/final_$corner.spef
 
 # ---------------------------------------------------------------- timing view
 write_timing_model -library_name uplink_decoder_$corner -cell_name uplink_decoder \

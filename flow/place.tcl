@@ -15,7 +15,7 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
 
 # conb_1 beside some cells breaks npc.2 in the kit's rules.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # ---------------------------------------------------------------- timing-driven placement
 # Nets are weighted by slack, but the placer repairs nothing itself: its

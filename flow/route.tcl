@@ -28,7 +28,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # ---------------------------------------------------------------- global route
 # Nothing is routed on met5, which the chip keeps for its own grid.
@@ -51,8 +51,9 @@ report_stage_timing global_route
 # Only what the routes have broken is repaired, in an incremental session,
 # so that the routes of untouched nets stay. Sign-off read 0.85 ns of slew at
 # the far end of a 1.6 mm net that the global routes put under 0.6 ns (run
-# route-09), so no wire is left longer than 1 mm unbuffered. A slew margin
-# of 40% in place of that cost 0.36 ns of setup.
+# route-09), so no wire is left longer than 1 mm unbuffered. A limit of
+# 0.7 mm put small buffers on critical paths and read -0.45 ns here, and a
+# slew margin of 40% cost 0.36 ns of setup (runs route-09 and route-10).
 set route_max_wire 1000
 
 proc repair_held_nets {} {
@@ -140,9 +141,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts [format "route: signal wire length %.0f um" [expr {double($wire_length) / $dbu}]]
 
-extract_parasitics -ext_model_file $rc_rules_file
-write_spef $results_dir/routed.spef
-read_spef $results_dir/routed.spef
+extract_corners $results_dir/routed
 report_stage_timing routed
 report_clock_insertion $reports_dir/routed_clocks.rpt
 free_held_ports

@@ -251,9 +251,7 @@ if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
   read_modes
   source $platform_dir/setRC.tcl
   if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $rc_rules_file
-    write_spef $results_dir/final.spef
-    read_spef $results_dir/final.spef
+    extract_corners $results_dir/final
   } else {
     estimate_parasitics -placement
   }
