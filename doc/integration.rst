@@ -30,7 +30,7 @@ File                                Content
 ``uplink_decoder_tt_025C_1v80.lib`` Timing model at tt_025C_1v80
 ``uplink_decoder_ff_n40C_1v95.lib`` Timing model at ff_n40C_1v95
 ``uplink_decoder.v``                Netlist of the final layout, scan chains included
-``uplink_decoder.spef``             Parasitics of the final layout
+``uplink_decoder_CORNER.spef``      Parasitics of the final layout at each corner
 ``uplink_decoder_func.sdc``         Constraints of mode ``func``
 ``uplink_decoder_shift.sdc``        Constraints of mode ``shift``
 =================================== ==================================================
@@ -41,13 +41,16 @@ written in a session that holds its corner alone. With several corners loaded,
 every model would take the slow corner's clock-to-output and hide hold misses
 at the top. The models are written from the constraints of mode ``func``
 without ``set_driving_cell``, because the model would otherwise count the
-driving cell into every input arc. The parasitics come from the layout flow's
-own extraction, which read 0.12 ns less setup slack than sign-off in run
-signoff-03 (specification, section 15).
+driving cell into every input arc. Each corner's parasitics come from the
+layout flow's extraction with the kit's rules for that corner (the largest
+wire resistance and capacitance at ss_100C_1v60, the least at ff_n40C_1v95),
+the rules that sign-off uses.
 
-The abstract LEF and the three timing models will be committed with the
-project, so that each later layout can be compared with the views that the
-chip was built with. The other views are rebuilt by ``make handoff``.
+The abstract LEF and the three timing models of each revision are committed
+under ``views/revision_a`` and ``views/revision_b`` by ``make views`` and
+``make rev-b-views``, and each sign-off compares them with the ones that its
+build writes (``[[rebuilt]]``), so the views that the chip is built with are
+those of the signed layout. The other views are rebuilt by ``make handoff``.
 
 The state of the sign-off is given below.
 
