@@ -200,26 +200,29 @@ with the registers.
 
 The timing models give setup, hold and clock-to-output at the clock pins,
 with the insertion delay inside them. The mean insertion delay and skew of
-each tree are given below. The figures at ss_100C_1v60 are those of the clock
-report of route-08's final layout. The figures of the delivered layout will
-come from the clock report of its final layout in run signoff-04.
+each tree are given below, from the clock report of the delivered layout
+(``make clock-report`` on the final layout of run route-10, pass 13, which
+signoff-05 rebuilt from a clean checkout).
 
-====== ======= ======================== ================ ================ ================
-Clock  Tree    ss, route-08:            ss, delivered    tt_025C_1v80     ff_n40C_1v95
-               mean, skew (ns)
-====== ======= ======================== ================ ================ ================
-clk    A       6.419, 0.460             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-clk    B       6.523, 0.770             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-clk    C       6.483, 0.567             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-clk    Shared  6.234, 0.315             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-hclk   A       6.138, 0.038             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-hclk   B       6.161, 0.062             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-hclk   C       6.190, 0.103             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-hclk   Shared  6.170, 0.000             TBD, signoff-04  TBD, signoff-04  TBD, signoff-04
-====== ======= ======================== ================ ================ ================
+====== ======= ================== ================== ==================
+Clock  Tree    ss_100C_1v60:      tt_025C_1v80:      ff_n40C_1v95:
+               mean, skew (ns)    mean, skew (ns)    mean, skew (ns)
+====== ======= ================== ================== ==================
+clk    A       6.494, 0.513       3.578, 0.235       2.352, 0.149
+clk    B       6.498, 0.561       3.565, 0.312       2.329, 0.212
+clk    C       6.389, 0.449       3.506, 0.258       2.292, 0.172
+clk    Shared  6.270, 0.195       3.471, 0.097       2.286, 0.051
+hclk   A       5.925, 0.030       3.292, 0.010       2.202, 0.005
+hclk   B       6.007, 0.049       3.332, 0.020       2.226, 0.015
+hclk   C       5.993, 0.069       3.328, 0.033       2.223, 0.018
+hclk   Shared  6.010, 0.000       3.338, 0.000       2.228, 0.000
+====== ======= ================== ================== ==================
 
-In route-08 the mean arrivals of the ``clk`` copies lay 0.104 ns apart, the
-skew across the copies was 0.770 ns, and the worst sink slew was 0.187 ns.
+At ss_100C_1v60 the insertion of ``clk`` runs from 6.155 to 6.764 ns, the
+mean arrivals of the copies lie 0.109 ns apart, and the skew across the
+copies is 0.589 ns. The worst sink slew is 0.198 ns. The chip balances its
+own clock tree against these insertion delays, which the timing models
+carry.
 
 5 Port budgets
 ==============

@@ -39,6 +39,9 @@ route-09, pass 2  routed, ECO    +0.410     0      +0.019     4,211 entries     
 route-09, pass 6  routed, ECO    +0.484     0      +0.112     see signoff-04              0      see signoff-04
 signoff-04        routed, ECO    +0.487     0      +0.108     see record                  0      see record
 rev-b-01          routed, ECO    +0.802     0      +0.090     10,345 entries              0      3,164,278 um2 (51 %)
+route-10, pass 1  routed, ECO    -1.124     n/a    +0.101     not counted                 0      n/a
+route-10, pass 9  routed, ECO    +0.024     0      +0.102     not counted                 0      n/a
+route-10, pass 13 routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -98,3 +101,10 @@ fault since mended. Its figures renew ``runs/signoff.csv``.
 
 rev-b-01 is revision B, synthesized and laid out in revision A's frozen
 floorplan from the patch in ``eco/``.
+
+route-10 extracts each corner with the kit's rules for it, so its flow
+slacks read the slow corner's maximum wire RC and lie about 0.3 ns under
+sign-off's (+0.327 ns on pass 9). It pads ``and2_0`` against npc.2, replaces
+the ECO's one-pass repairs by rounds on the routed wires, and splits the nets
+that OpenROAD's timer reads over 95% of the slew limit (pass 13, the flow of
+commit ``5cb5bbe``).

@@ -11,7 +11,7 @@ outside the SRAMs is triplicated and voted, and the three copies of every
 voted flop stand at least 10 um apart. Configuration, status and the error
 counters sit behind AHB-Lite on a 40 MHz clock of their own.
 
-![Routed layout of run signoff-04](doc/layout_routed.png)
+![Routed layout of run route-10, pass 13, which signoff-05 rebuilt equal from a clean checkout](doc/layout_routed.png)
 
 ## Targets and results
 
@@ -126,6 +126,7 @@ listed in section 14.1 of the specification (commits `9a43763` and
 | `model/` | Murphi models of the frame buffer's port ordering (`make model`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Floorplan, grid, scan, placement and later stages |
+| `views/` | Committed abstract and timing views of both revisions, written by `make views` and `make rev-b-views` |
 | `checks/`, `scripts/` | The project's own checks of the placed and routed layout |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, integration datasheet, design review |
@@ -135,8 +136,9 @@ listed in section 14.1 of the specification (commits `9a43763` and
 
 ## Tools needed
 
-The design tools named in `tools/README.rst`, Verilator, OpenROAD (pictures)
-and the sign-off command `signoff`, which judges every result. The sky130A
+The design tools named in `tools/README.rst`, Verilator, OpenROAD (pictures,
+and the slew reading of the ECO stage) and the sign-off command `signoff`,
+which judges every result. The sky130A
 PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` is read from `$PDK_ROOT`.
 
 ## Test command
@@ -153,10 +155,16 @@ equivalence proof of the placed netlist against the RTL, the early sign-off
 on the placed DEF, and the floorplan, scan and copy-separation checks run
 side by side. `.ci/run` installs what is missing and calls it.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, ECO
-included, and runs the sign-off command and the project's own checks (scan
-flush, four-state reset run, separation and clock ownership, utilization,
-skew and insertion delay, floorplan). `make rev-b-TARGET` runs any target for
-revision B in `build/b`, with `signoff/uplink_decoder_b.toml`. `make handoff` writes the views for chip
-integration into `build/handoff`: GDS, abstract LEF, a Liberty view for each
-corner, netlist, parasitics and the SDC of both modes.
+`make signoff` rebuilds both revisions from a clean checkout. Revision A is
+built to the GDS, ECO included, with its hand-off views; the sign-off command
+and the project's own checks (scan flush, four-state reset run, separation
+and clock ownership, utilization, skew and insertion delay, floorplan) then
+run on it while revision B is built in revision A's floorplan in `build/b`,
+and revision B is signed off last with its own checks, from
+`signoff/uplink_decoder_b.toml`. `make rev-b-TARGET` runs any target for
+revision B. `make handoff` writes the views for chip integration into
+`build/handoff` (`build/b/handoff` for revision B): GDS, abstract LEF, a
+Liberty view and the parasitics for each corner, netlist and the SDC of both
+modes. `make views` and `make rev-b-views` copy the abstract and the Liberty
+views into `views/revision_a` and `views/revision_b`, where sign-off compares
+them with the ones that its own build writes.
