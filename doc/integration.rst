@@ -14,9 +14,9 @@ hardened level in sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) and the AHB-Lite clock
 ``hclk`` at 40 MHz (25 ns). The block is placed in the chip as a hard macro,
 with its signal pins on met2 and met3 at the die edge and its supply pins on
-met4. Revision A passed the whole sign-off in run signoff-03, on the layout of
-run route-08. The figures of the layout that is delivered come from its own
-sign-off, run signoff-04, and are marked where they are still to be filled.
+met4. The delivered layout of revision A passed the whole sign-off in run
+signoff-05, ``make signoff`` from a clean checkout of commit ``126436c``, and
+its figures below come from that run unless marked.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 layout, once its GDS is built.
@@ -54,15 +54,17 @@ those of the signed layout. The other views are rebuilt by ``make handoff``.
 
 The state of the sign-off is given below.
 
-============================= ============================== ==================================
-Check                         Last signed, run signoff-03    Delivered layout
-============================= ============================== ==================================
-Setup slack, worst            +0.124 ns (func, ss_100C_1v60) To be filled from run signoff-04
-Hold slack, worst             +0.081 ns (ff_n40C_1v95)       To be filled from run signoff-04
-LVS                           10 of 10 items pass            To be filled from run signoff-04
-DRC, kit's deck               0 markers from 236 rules       To be filled from run signoff-04
-Routing layers                met1 to met4, none on met5     To be filled from run signoff-04
-============================= ============================== ==================================
+============================= ==========================================
+Check                         Revision A, run signoff-05
+============================= ==========================================
+Verdict                       ``SIGNOFF PASS``, 30 checks passed
+Setup slack, worst            +0.329 ns (func, ss_100C_1v60)
+Hold slack, worst             +0.107 ns (func, ff_n40C_1v95, removal)
+LVS                           10 of 10 items pass
+DRC, kit's deck               0 markers from 236 rules; density not checked
+Routing layers                met1 to met4, none on met5
+Committed views               equal to the rebuilt ones (4 of 4)
+============================= ==========================================
 
 2 Outline and pins
 ==================
@@ -172,13 +174,12 @@ The drop figures and the assumptions behind them are given below.
 Figure                            Value                                        Source
 ================================= ============================================ ==============================
 Static IR-drop limit, each rail   3% of the supply                             Sign-off limits
-Static drop, delivered layout     To be filled from run signoff-04             Run signoff-04, section 2
-                                  (see section 2, run signoff-04)
-Static drop, last signed          0.467% on ``VDD`` (8.41 mV), 0.468% on       Run signoff-03, section 2
+Static drop, delivered layout     0.468% on ``VDD`` (8.42 mV), 0.468% on       Run signoff-05, section 2
                                   ``VSS`` (8.42 mV)
-Supply in the analysis            At every met4 pin shape of the block         Run signoff-03
+Supply in the analysis            At every met4 pin shape of the block (331    Run signoff-05
+                                  on ``VDD``, 333 on ``VSS``)
 SRAM power in the analysis        5 mW each, an estimate                       Sign-off limits
-Block power                       186.3 mW                                     Power check, run signoff-03
+Block power                       188.97 mW, SRAMs 64.69 mW, clock 54.94 mW    Power check, run signoff-05
 ================================= ============================================ ==============================
 
 The drop covers the block's own grid only. The drop in the chip's grid up to
@@ -286,9 +287,11 @@ the block's instance).
    set_max_delay 2.5 -ignore_clock_latency -from <reset source> -to [get_pins u_uplink_decoder/rst_n]
    set_false_path -hold -to [get_pins u_uplink_decoder/rst_n]
 
-A larger value can be taken once the block's own delay from ``rst_n`` to the
-synchronizers is known at each corner. That delay is to be filled from run
-signoff-04.
+With ``rst_n`` at 2.5 ns, the block's recovery at the synchronizers had
++0.750 ns to spare at ss_100C_1v60, +4.824 ns at tt_025C_1v80 and +6.586 ns
+at ff_n40C_1v95 (run signoff-05). The slow corner binds: the top level may
+take up to 3.25 ns to the block's pin there, and 2.5 ns keeps the block's
+margin.
 
 6.2 Clock crossings
 -------------------
@@ -313,8 +316,8 @@ signoff-03) and need no constraint at the top level.
 ======
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Their figures are given below, from the scan check of run route-07 (the record
-of route-08 gives the same).
+Their figures are given below, from the scan flush of the routed netlist in
+run signoff-05.
 
 =========================== ==========================================
 Item                        Value

@@ -42,6 +42,7 @@ rev-b-01          routed, ECO    +0.802     0      +0.090     10,345 entries    
 route-10, pass 1  routed, ECO    -1.124     n/a    +0.101     not counted                 0      n/a
 route-10, pass 9  routed, ECO    +0.024     0      +0.102     not counted                 0      n/a
 route-10, pass 13 routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
+signoff-05, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -108,3 +109,10 @@ sign-off's (+0.327 ns on pass 9). It pads ``and2_0`` against npc.2, replaces
 the ECO's one-pass repairs by rounds on the routed wires, and splits the nets
 that OpenROAD's timer reads over 95% of the slew limit (pass 13, the flow of
 commit ``5cb5bbe``).
+
+signoff-05 is ``make signoff`` from a clean checkout of commit ``126436c``
+(route-10, pass 13) for both revisions. Revision A gave ``SIGNOFF PASS``
+(30 checks passed; setup +0.329 ns, hold +0.107 ns, DRC and LVS clean) with
+every own check passing, and the same ``final.def`` as the working build.
+Its figures renew ``runs/signoff.csv``. Revision B's half is recorded in the
+run's record.

@@ -1,17 +1,17 @@
 name,figure,value
 uplink_decoder,bench_frame_interval_cycles,7.997
 uplink_decoder,bench_tag_refresh_max_cycles,72
-uplink_decoder,cell_area_um2,1.39675e+06
+uplink_decoder,cell_area_um2,1.42275e+06
 uplink_decoder,core_area_um2,6.23038e+06
 uplink_decoder,die_area_um2,6.35635e+06
 uplink_decoder,die_aspect_ratio,4.00171
 uplink_decoder,excepted_endpoints,844
 uplink_decoder,exceptions,10
-uplink_decoder,hold_slack_ns,0.103458
+uplink_decoder,hold_slack_ns,0.107161
 uplink_decoder,max_delays_ns,12.5
 uplink_decoder,period_ns,12.5
-uplink_decoder,power_mw,186.658
-uplink_decoder,setup_slack_ns,0.558895
+uplink_decoder,power_mw,188.966
+uplink_decoder,setup_slack_ns,0.328793
 uplink_decoder,synth_cells,72802
 uplink_decoder,timed_endpoints,116832
-uplink_decoder,wire_length_um,7.04813e+06
+uplink_decoder,wire_length_um,7.22747e+06

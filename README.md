@@ -16,64 +16,55 @@ counters sit behind AHB-Lite on a 40 MHz clock of their own.
 ## Targets and results
 
 The table gives each target of the specification against the latest result.
-Layout and sign-off figures come from run signoff-04, `make signoff` from a
-clean checkout of commit `27c992a`, unless marked. Commit `fe4709f` adds an
-electrical repair to the ECO stage, whose figures come from pass 6 of run
-route-09 (working build, sign-off's slack and electrical checks only).
+Layout and sign-off figures of revision A come from run signoff-05, `make
+signoff` from a clean checkout of commit `126436c`, which gave `SIGNOFF PASS`
+for revision A (30 checks passed) and the project's own checks all passing.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV; aim 0.25 ns | +0.559 ns (func, ss); aim met | sign-off slack, signoff-04 |
-| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.103 ns (func, ff, removal) | sign-off slack, signoff-04 |
-| Slew and load at ss and tt | SDC and Liberty limits | fails: 4 pins at 0.790 ns against 0.75 on one 1.6 mm net, one SRAM output at 32.78 fF against 27.56 fF; with `fe4709f`, one pin at 0.784 ns (pending) | sign-off electrical, signoff-04; route-09 pass 6 |
-| Frame interval, four full lanes | <= 8.0 cycles | 7.997, no frame dropped | run test=workload, signoff-04 |
-| Tag entry rewrite, four full lanes | <= 72 cycles (specification section 4.3) | 72 at most, bounded from the lanes and deliveries | run test=workload, signoff-04 |
-| Size | about 36,000 cells planned | 72,802 cells synthesized (plan corrected, specification section 13) | synthesis, signoff-04 |
-| Utilization | 43% | 43.16% at floorplan, 48.11% routed | utilization check, signoff-04 |
-| Die area and aspect ratio | 6,356,000 to 6,356,700 um2; 3.96 to 4.04 | 6,356,348 um2, 4.002 (5043.44 x 1260.32 um) | sign-off goals, frozen outline |
-| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals |
-| Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-04 |
-| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.467% VDD (8.41 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-04 |
-| Router DRC markers, antennas | 0 | 0 and 0 | signoff-04 build |
-| DRC, kit deck | clean | 1 marker, npc.2 at (1295.44, 194.61) (pending); density not checked | sign-off drc, signoff-04 |
-| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-04 |
-| Coverage, lines and branches | >= 90% | 100% and 100%, four unreachable branches excluded (specification section 17) | sign-off coverage, signoff-04 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-04 |
-| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-04 |
-| Repeatable build | two clean builds equal | equal files at every stage through the ECO (`routed.def` `da9adbb5`, `final.def` `65b330ad`) | repeat-02 |
-| CI time | < 20 min | 14 min 7 s on a loaded machine (commit `9b1eb98`), 11 min 35 s (commit `f943dce`), revision B's bench included | `.ci/run`, clean checkout, empty `HOME` |
+| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV; aim 0.25 ns | +0.329 ns (func, ss); aim met | sign-off slack, signoff-05 |
+| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.107 ns (func, ff, removal) | sign-off slack, signoff-05 |
+| Slew and load at ss, tt and ff | SDC and Liberty limits | met: worst slew 0.510 ns (0.75), worst load 23.79 fF (27.56) | sign-off electrical, signoff-05 |
+| Frame interval, four full lanes | <= 8.0 cycles | 7.997, no frame dropped | run test=workload, signoff-05 |
+| Tag entry rewrite, four full lanes | <= 72 cycles (specification section 4.3) | 72 at most, bounded from the lanes and deliveries | run test=workload, signoff-05 |
+| Size | about 36,000 cells planned | 72,802 cells synthesized (plan corrected, specification section 13) | synthesis, signoff-05 |
+| Utilization | 43% | 43.16% at floorplan, 48.53% routed | utilization check, signoff-05 |
+| Die area and aspect ratio | 6,356,000 to 6,356,700 um2; 3.96 to 4.04 | 6,356,348 um2, 4.002 (5043.44 x 1260.32 um) | sign-off goals, signoff-05 |
+| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals, signoff-05 |
+| Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-05 |
+| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.468% VDD (8.42 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-05 |
+| Router DRC markers, antennas | 0 | 0 and 0 | sign-off routing and antenna, signoff-05 |
+| DRC, kit deck | clean | clean, 236 rules; density not checked, SRAM insides left to the kit | sign-off drc, signoff-05 |
+| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-05 |
+| Committed views | equal to the rebuilt ones | 4 of 4 equal | sign-off rebuilt, signoff-05 |
+| Coverage, lines and branches | >= 90% | 100% and 100%, unreachable branches excluded with their reasons (specification sections 5 and 6) | sign-off coverage, signoff-05 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-05 |
+| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-05 |
+| Repeatable build | two builds equal | clean build of `126436c` equal to the working build at the clock tree, routing and the ECO (`final.def` `9b692368`); two clean builds of `27c992a` equal (repeat-02) | signoff-05, repeat-02 |
+| CI time | < 20 min | 11 min 35 s on `126436c`, beside the clean sign-off's build | `.ci/run`, clean checkout, empty `HOME` |
 
 ## Status
 
-Revision A is not signed off at the head of the repository. Run signoff-04,
-`make signoff` from a clean checkout of `27c992a`, passed every check of the
-sign-off command but electrical and drc (`SIGNOFF FAIL`, 27 checks passed),
-and the project's own scan check then read the synthesized netlist in place of the routed one, a Makefile
-fault mended in `9b1eb98`. The electrical repair of `fe4709f` mends the load
-and the four pins but leaves one new pin at 0.784 ns (route-09, pass 6). That
-pin and the drc marker (an npc.2 spacing between two cells of adjacent rows)
-stand in `signoff/pending` with their figures. A clean `make signoff` of the head is the
-next run. The last layout that passed the whole sign-off is route-08
-(signoff-03, working build of `c8d8119`, setup +0.124 ns).
-
-The setup margin at the slow corner is now about 0.56 ns (signoff-04 and
-route-09), against 0.124 ns for route-08: from the clock tree on, setup is
-repaired with 0.35 ns in hand and hold repair may not take it (specification
-section 15). Two clean builds of one commit give the same files at every
-stage (repeat-01, repeat-02). Four floorplans with each lane's logic in a
-column at its SRAM pair were built and none read better after the clock tree
-(floorplan-02), so the lane logic still forms one cloud at the middle of the
-strip.
+Revision A is signed off: run signoff-05, `make signoff` from a clean
+checkout of `126436c`, gave `SIGNOFF PASS` for it, and the project's own
+checks (floorplan, separation and clock ownership, utilization, clock report,
+scan flush of the routed netlist, four-state reset run) passed. The fixes
+since signoff-04 (run route-10): each corner is extracted with the kit's
+rules for it; `and2_0` is padded like `conb_1` against npc.2; the ECO repairs
+on the routed wires in rounds and then splits the nets that OpenROAD's timer
+reads over 95% of the slew limit, because the router's timer read one such
+slew at 0.37 ns where sign-off read 0.85 ns. `signoff/pending` is empty.
 
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
-`build/b`. Its twelve bench runs pass, CI runs them, and it synthesizes to
-80,574 cells at 45.12% in revision A's outline with every pin unchanged
-(rev-b-01). Its layout routed in the frozen floorplan (+0.802 ns setup in the flow; sign-off's frozen, slack and electrical checks pass, +0.820 / +0.085 ns); its
-sign-off, the hand-off views of both revisions, the committed LEF and Liberty
-views with their `[[rebuilt]]` comparison, and release 1.0 are still to come.
-The integration datasheet (`doc/integration.rst`) is drafted with the
-delivered layout's figures still to fill.
+`build/b`. Its front-end checks passed in the working build (bench, coverage,
+mutants, gate-level runs, equivalence, RTL, crossings), and its layout in
+revision A's floorplan gave the same `final.def` (`5e8f922e`) in the working
+build and in signoff-05's clean build (flow: +0.504 ns setup, +0.054 ns hold
+on the slow and fast corners' extraction, no pin over 95% of the slew limit
+by OpenROAD's timer). Its whole sign-off, the second half of signoff-05, was
+still running when this was written, so revision B is not signed off here,
+and release 1.0 is not made.
 
 IR-drop and timing figures that involve the SRAMs rest on the macro's typical
 view and are estimates. The drop is fed over every met4 pin shape of the
@@ -81,11 +72,14 @@ block, so the chip's own share of the 3% comes on top of it.
 
 Known weaknesses, found by reasoning or by the runs, and not mended:
 
-- The flow's extraction reads long wires about 30% faster than sign-off, so
-  slews and loads that the flow meets can fail at sign-off (route-09).
-- The ECO's setup repair, kept to sizing and buffering so that no cell
-  moves, changed no cell on route-09's layouts, and hold is left as routed
-  (+0.103 ns at sign-off, signoff-04).
+- The router's timer reads the slew of some long resistive wires far below
+  sign-off and OpenROAD on the same parasitics (0.37 against 0.85 ns,
+  route-10), and reads setup about 0.3 ns below sign-off on the slow
+  corner's extraction. The ECO asks OpenROAD's timer for the slews and mends
+  only pins over 95% of the limit; its mending of a net near a full
+  neighbourhood made slews worse with 10% in hand (route-10, pass 12), so
+  a new layout may need the share looked at again.
+- Hold is left as routed by the ECO (+0.107 ns at sign-off, signoff-05).
 - Three mutants survive, and none of them changes a port, so no run of the
   testbench can catch them. Written into a copy of the RTL, each passes every
   run.
