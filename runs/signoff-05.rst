@@ -93,4 +93,26 @@ written from the working build, equal the rebuilt ones (rebuilt, 4 of 4).
 5. Revision B
 -------------
 
-Running at the time of this record.
+Revision B's sign-off started after revision A's own checks. At the time of
+this record, every check but drc, lvs, routing, antenna and the last
+timing checks had reported, and one failed:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  gatesim      23 of 24 items passed, 2389 s
+           fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL 4000000.0 ns cycle 320000: watchdog: run did not finish within 4 ms, after: [13297.9 ns] core reset asserted in traffic
+
+In run ``core_reset`` the bench asserts the core reset while an AHB read
+waits for the core, and waits for that read to end. On revision B's routed
+netlist it never ends, under every seed. The synthesized netlist of revision
+B passes the same run (123 us of simulated time), as do the RTL and revision
+A's routed netlist. The equivalence proof of revision B's netlists passed
+(equiv, 6 of 6), but it leaves crossings and glitches unchecked, and the
+simulation has no cell delays. The cause is not found yet. The item stands
+in ``signoff/pending``. The frozen check passed: revision B keeps revision
+A's ports, pins, pin order and outline.

@@ -53,7 +53,7 @@ since signoff-04 (run route-10): each corner is extracted with the kit's
 rules for it; `and2_0` is padded like `conb_1` against npc.2; the ECO repairs
 on the routed wires in rounds and then splits the nets that OpenROAD's timer
 reads over 95% of the slew limit, because the router's timer read one such
-slew at 0.37 ns where sign-off read 0.85 ns. `signoff/pending` is empty.
+slew at 0.37 ns where sign-off read 0.85 ns. `signoff/pending` holds no row of revision A.
 
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
@@ -62,9 +62,14 @@ mutants, gate-level runs, equivalence, RTL, crossings), and its layout in
 revision A's floorplan gave the same `final.def` (`5e8f922e`) in the working
 build and in signoff-05's clean build (flow: +0.504 ns setup, +0.054 ns hold
 on the slow and fast corners' extraction, no pin over 95% of the slew limit
-by OpenROAD's timer). Its whole sign-off, the second half of signoff-05, was
-still running when this was written, so revision B is not signed off here,
-and release 1.0 is not made.
+by OpenROAD's timer). Revision B is not signed off: in its sign-off, the
+second half of signoff-05, the gate-level run `core_reset` of its routed
+netlist hangs (an AHB read open across a core reset never ends), while the
+RTL, its synthesized netlist and revision A's routed netlist pass that run.
+The cause is not found; the item stands in `signoff/pending`. Its frozen,
+slack (setup and hold met at every corner), electrical, IR and rebuilt
+checks passed; drc and lvs had not ended when this was written. Release 1.0
+is not made.
 
 IR-drop and timing figures that involve the SRAMs rest on the macro's typical
 view and are estimates. The drop is fed over every met4 pin shape of the
