@@ -93,9 +93,9 @@ written from the working build, equal the rebuilt ones (rebuilt, 4 of 4).
 5. Revision B
 -------------
 
-Revision B's sign-off started after revision A's own checks. At the time of
-this record, every check but drc, lvs, routing, antenna and the last
-timing checks had reported, and one failed:
+Revision B's sign-off ran after revision A's own checks and ended with
+``SIGNOFF FAIL uplink_decoder_b (not signed off): 30 passed; failed:
+gatesim``. The make target then stopped at the first own check that failed.
 
 .. code-block:: text
 
@@ -104,8 +104,16 @@ timing checks had reported, and one failed:
    PASS  electrical   19 of 19 items passed
    PASS  slack        48 of 48 items passed
    PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed, 3933 s
+   PASS  drc          3 of 3 items passed, 7313 s
    FAIL  gatesim      23 of 24 items passed, 2389 s
            fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL 4000000.0 ns cycle 320000: watchdog: run did not finish within 4 ms, after: [13297.9 ns] core reset asserted in traffic
+   SIGNOFF FAIL uplink_decoder_b (not signed off): 30 passed; failed: gatesim; not applicable: levels, faults, record
+
+Figures: setup +0.861 ns, hold +0.080 ns, 80,574 cells synthesized with
+25,401 flops, 117,424 cells placed, 50.62% routed, 7.54 m of wire,
+195.68 mW, IR drop 0.468% (8.42 mV), DRC clean, coverage 99.35% of lines
+and 98.78% of branches, mutants 86.7% of all and 95% in control logic.
 
 In run ``core_reset`` the bench asserts the core reset while an AHB read
 waits for the core, and waits for that read to end. On revision B's routed
@@ -113,6 +121,13 @@ netlist it never ends, under every seed. The synthesized netlist of revision
 B passes the same run (123 us of simulated time), as do the RTL and revision
 A's routed netlist. The equivalence proof of revision B's netlists passed
 (equiv, 6 of 6), but it leaves crossings and glitches unchecked, and the
-simulation has no cell delays. The cause is not found yet. The item stands
-in ``signoff/pending``. The frozen check passed: revision B keeps revision
-A's ports, pins, pin order and outline.
+simulation has no cell delays. The cause is not found. The item stands in
+``signoff/pending``.
+
+Own checks of revision B: the floorplan check failed one item, ``floorplan
+utilization 45.12 % (43 +- 0.5)``. The check holds every floorplan to
+revision A's sizing target of 43%, while revision B takes revision A's
+frozen outline and its utilization follows from its logic (specification,
+section 16). The check has to learn the frozen outline's rule. Because make
+stops at the first failure, the routed checks, clock report, scan flush and
+reset run of revision B did not run in this make signoff.

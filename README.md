@@ -62,14 +62,16 @@ mutants, gate-level runs, equivalence, RTL, crossings), and its layout in
 revision A's floorplan gave the same `final.def` (`5e8f922e`) in the working
 build and in signoff-05's clean build (flow: +0.504 ns setup, +0.054 ns hold
 on the slow and fast corners' extraction, no pin over 95% of the slew limit
-by OpenROAD's timer). Revision B is not signed off: in its sign-off, the
-second half of signoff-05, the gate-level run `core_reset` of its routed
-netlist hangs (an AHB read open across a core reset never ends), while the
-RTL, its synthesized netlist and revision A's routed netlist pass that run.
-The cause is not found; the item stands in `signoff/pending`. Its frozen,
-slack (setup and hold met at every corner), electrical, IR and rebuilt
-checks passed; drc and lvs had not ended when this was written. Release 1.0
-is not made.
+by OpenROAD's timer). Revision B is not signed off. Its sign-off, the second
+half of signoff-05, gave `SIGNOFF FAIL` with 30 checks passed (frozen 4 of
+4, setup +0.861 ns, hold +0.080 ns, electrical, IR drop 0.468%, DRC clean,
+LVS 10 of 10, rebuilt 4 of 4) and one failed: the gate-level run
+`core_reset` of its routed netlist hangs (an AHB read open across a core
+reset never ends), while the RTL, its synthesized netlist and revision A's
+routed netlist pass that run. The cause is not found; the item stands in
+`signoff/pending`. The project's floorplan check then failed revision B on
+revision A's 43% sizing target (45.12% in the frozen outline), which stopped
+revision B's remaining own checks in that run. Release 1.0 is not made.
 
 IR-drop and timing figures that involve the SRAMs rest on the macro's typical
 view and are estimates. The drop is fed over every met4 pin shape of the
