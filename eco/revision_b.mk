@@ -8,7 +8,11 @@ REV_B_BUILD := $(BUILD)/b
 REV_B_SRC   := $(REV_B_BUILD)/src
 REV_B_PATCH := eco/revision_b.patch
 REV_B_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B_BUILD) DESIGN_JSON=$(REV_B_SRC)/design.json \
-  SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b
+  SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b \
+  FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION)
+# Revision B's utilization at the floorplan in revision A's frozen outline
+# (specification, section 16: 45.1%).
+REV_B_UTILIZATION := 45.1
 
 # ---------------------------------------------------------------- sources
 $(STAMPS)/rev-b-src: FORCE

@@ -9,6 +9,9 @@ LAYOUT_REPORT := $(LAYOUT_DIR)/reports
 LAYOUT_IMAGE  := $(LAYOUT_DIR)/layout_placed.png
 LIMITS        := signoff/$(DESIGN).limits.toml
 CLOCK_PORTS   := clk hclk
+# Utilization at the floorplan in percent: revision A's outline was sized for
+# 43%; revision B's make passes the specification's figure for it.
+FLOORPLAN_UTILIZATION ?= 43
 
 # ---------------------------------------------------------------- reports
 .PHONY: layout-report
@@ -29,13 +32,14 @@ layout-picture: $(LAYOUT_DIR)/placed.def
 .PHONY: layout-checks check-cases
 layout-checks: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
-	  --views $(LAYOUT_VIEWS) --config flow/config.tcl --limits $(LIMITS)
+	  --views $(LAYOUT_VIEWS) --config flow/config.tcl --limits $(LIMITS) \
+	  --utilization $(FLOORPLAN_UTILIZATION)
 	python3 scripts/check_separation.py $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS) \
 	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 check-cases: $(LAYOUT_DIR)/placed.def
-	scripts/check_cases.sh $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+	scripts/check_cases.sh $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def $(FLOORPLAN_UTILIZATION)
 
 # ---------------------------------------------------------------- outline freeze
 # At RTL freeze the outline sized from the netlist becomes the fixed one.

@@ -2,12 +2,13 @@
 # ============================================================================
 # check_cases.sh : each layout check fails on its bad input
 # ============================================================================
-# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF
+# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF [UTILIZATION]
 set -u
 
 views=$1
 floorplan=$2
 placed=$3
+utilization=${4:-43}
 scripts=$(dirname "$0")
 root=$(cd "$scripts/.." && pwd)
 work=$(mktemp -d)
@@ -63,10 +64,16 @@ cp "$root/flow/config.tcl" "$work/tree/flow/config.tcl"
 if patch -s -p1 -d "$work/tree" < "$root/tests/faults/routing_layer_met5.patch"; then
   expect_failure routing_layer_met5 "FAIL  layers       flow's top routing layer met5" \
     python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
-      --config "$work/tree/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml"
+      --config "$work/tree/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" \
+      --utilization "$utilization"
 else
   echo "CASE FAIL routing_layer_met5: the fault patch no longer applies"
   status=1
 fi
+
+# floorplan utilization held to a revision's figure that the floorplan misses
+expect_failure utilization_off_target "FAIL  utilization  floorplan utilization [0-9.]* % (50 +- 0.5)" \
+  python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
+    --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" --utilization 50
 
 exit $status

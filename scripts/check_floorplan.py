@@ -70,10 +70,13 @@ def check_settings(findings, settings, limits):
     findings.expect(int(settings["scan_chains"]) == 8, "scan", f"flow's scan chains {settings['scan_chains']} (8)")
 
 
-def check_utilization(findings, floorplan, placed, limits):
+def check_utilization(findings, floorplan, placed, limits, target):
+    # The target is the revision's utilization at the floorplan: 43% for
+    # revision A, which sized the outline, and the figure that the
+    # specification (section 16) gives for revision B in that frozen outline.
     figures = utilization(floorplan)
-    findings.expect(42.5 <= figures["utilization"] <= 43.5, "utilization",
-                    f"floorplan utilization {figures['utilization']:.2f} % (43 +- 0.5)")
+    findings.expect(target - 0.5 <= figures["utilization"] <= target + 0.5, "utilization",
+                    f"floorplan utilization {figures['utilization']:.2f} % ({target:g} +- 0.5)")
     die = floorplan.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     goal = next(g for g in limits["goal"] if g["figure"] == "die_aspect_ratio")
@@ -375,6 +378,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--utilization", type=float, required=True,
+                        help="the revision's utilization at the floorplan, in percent")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -391,7 +396,7 @@ def main():
                 if section not in design.sections:
                     raise LayoutError(f"{design.path} has no {section}")
         check_settings(findings, settings, limits)
-        check_utilization(findings, floorplan, placed, limits)
+        check_utilization(findings, floorplan, placed, limits, args.utilization)
         srams = check_macros(findings, placed, settings)
         check_keepouts(findings, placed, settings, srams)
         check_pins(findings, placed, settings, srams)
