@@ -379,6 +379,12 @@ In mode ``shift``, ``scan_mode`` bypasses the synchronizers, so ``rst_n``
 reaches the release registers directly, and ``scan_en`` holds every unit out
 of reset.
 
+After shift mode, pulse ``hresetn`` as well as ``rst_n`` on revision A. Shift
+loads the AHB slave's registers too, and revision A's slave can be left idle
+with its request high, so that its next read waits for ever (specification,
+section 16.7). Revision B clears such a request one ``hclk`` cycle later, and
+a core reset alone after shift mode serves there.
+
 The first AHB access after each reset is given below (specification, section
 9, and interface, section 7).
 
@@ -451,6 +457,7 @@ Item                                             Revision A                Revis
                                                                            ``SEQ_OUT_OF_ORDER[n]``, in that order    16.5
 Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Sequence outcome, bit 34 lost, 33         Specification, 2.6 and
                                                                            repeated, 32 out of order                 16.4
+Reset after shift mode                           ``hresetn`` and ``rst_n`` ``rst_n`` alone serves                    Specification, 16.7
 Cells after synthesis                            72,802 (run route-08)     80,574 (run rev-b-01)                     Synthesis
 Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-01)                     Synthesis
 Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       From revision B's sign-off                \-

@@ -855,7 +855,32 @@ flags per slot in place of the code would have taken 2,304 flip-flops.
 
 Synthesis of revision B (run rev-b-01) counts 80,574 cells, 25,401
 flip-flops (2,568 added) and 1,051,697 um2 of standard cells, and the
-utilization script reads 45.12% at the floorplan in the frozen core.
+utilization script reads 45.12% at the floorplan in the frozen core. The
+floorplan check holds revision B to 45.1% with the same 0.5% either side as
+revision A's 43%.
+
+16.7 AHB request after shift mode
+---------------------------------
+
+Shift mode loads every register of both domains from the chains, the AHB
+slave's too. A core reset alone, as section 9 allows, then leaves the slave's
+registers as the chains left them. In revision A a request left high while the
+slave is idle stays high: the core's request synchronizers and edge register
+reset to 1, so the core never sees it rise, and the next read waits for the
+acknowledge for ever. Run signoff-05 found it on revision B's routed netlist
+in the gate-level ``core_reset`` run, which shifts twenty cycles and then
+pulses ``rst_n`` alone. Revision A's routed netlist passed the same run in
+signoff-05; what its chains left in the request was not traced. Revision A has
+the same slave, so for revision A the rule stands as a limit: after shift
+mode, ``hresetn`` is pulsed as well as ``rst_n``.
+
+In revision B the slave clears its request in every idle cycle, and takes the
+direct read path from idle only while the request reads low; otherwise it goes
+through the request state, which raises the request a cycle later. A request
+left high by shift mode is therefore low one ``hclk`` cycle later, and a core
+reset alone after shift mode leaves the bus usable. In normal operation the
+request is already low whenever the slave is idle, so no reachable sequence
+of transfers changes.
 
 17 Verification
 ===============
