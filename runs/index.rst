@@ -43,6 +43,7 @@ route-10, pass 1  routed, ECO    -1.124     n/a    +0.101     not counted       
 route-10, pass 9  routed, ECO    +0.024     0      +0.102     not counted                 0      n/a
 route-10, pass 13 routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
 signoff-05, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
+rev-b-02          routed, ECO    +0.205     0      +0.077     8,884 entries               0      1,545,744 um2 (50.50 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -116,3 +117,9 @@ signoff-05 is ``make signoff`` from a clean checkout of commit ``126436c``
 every own check passing, and the same ``final.def`` as the working build.
 Its figures renew ``runs/signoff.csv``. Revision B's half is recorded in the
 run's record.
+
+rev-b-02 finds the cause of revision B's gate-level ``core_reset`` failure in
+signoff-05: shift mode leaves the AHB slave idle with its request high, and
+a core reset alone leaves it so. Revision B's slave now clears that request
+(specification, section 16.7), and its layout is built again in revision A's
+floorplan (flow slack at ss with maximum wire RC).

@@ -86,6 +86,12 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
   only pins over 95% of the limit; its mending of a net near a full
   neighbourhood made slews worse with 10% in hand (route-10, pass 12), so
   a new layout may need the share looked at again.
+- Revision A's AHB slave holds a request that shift mode leaves high while
+  it is idle, and its next read then waits for ever unless `hresetn` is
+  pulsed too: after shift mode, revision A needs both resets (specification
+  section 16.7, run rev-b-02). Revision B clears such a request. No RTL case
+  of the bench starts the slave in that state; only the gate-level
+  `core_reset` run, after shift mode, reaches it.
 - Hold is left as routed by the ECO (+0.107 ns at sign-off, signoff-05).
 - Three mutants survive, and none of them changes a port, so no run of the
   testbench can catch them. Written into a copy of the RTL, each passes every
