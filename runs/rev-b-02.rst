@@ -80,4 +80,7 @@ layout holds 117,449 cells at 50.50%. The hand-off views were committed from
 this build (commit ``f626ab7``); the LEF's pins and outline are unchanged,
 and its antenna figures and the three Liberty views changed.
 
+The routed layout is drawn in ``runs/rev-b-02.png``
+(``make rev-b-routed-picture ROUTED_IMAGE=runs/rev-b-02.png``).
+
 Revision B's sign-off of the fixed layout is run signoff-06.
