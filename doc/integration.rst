@@ -458,8 +458,8 @@ Item                                             Revision A                Revis
 Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Sequence outcome, bit 34 lost, 33         Specification, 2.6 and
                                                                            repeated, 32 out of order                 16.4
 Reset after shift mode                           ``hresetn`` and ``rst_n`` ``rst_n`` alone serves                    Specification, 16.7
-Cells after synthesis                            72,802 (run route-08)     80,574 (run rev-b-01)                     Synthesis
-Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-01)                     Synthesis
+Cells after synthesis                            72,802 (run route-08)     80,688 (run rev-b-02)                     Synthesis
+Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-02)                     Synthesis
 Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       From revision B's sign-off                \-
 ================================================ ========================= ========================================= ==========================
 

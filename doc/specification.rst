@@ -855,9 +855,10 @@ flags per slot in place of the code would have taken 2,304 flip-flops.
 
 Synthesis of revision B (run rev-b-01) counts 80,574 cells, 25,401
 flip-flops (2,568 added) and 1,051,697 um2 of standard cells, and the
-utilization script reads 45.12% at the floorplan in the frozen core. The
-floorplan check holds revision B to 45.1% with the same 0.5% either side as
-revision A's 43%.
+utilization script reads 45.12% at the floorplan in the frozen core. With
+the slave change of section 16.7 (run rev-b-02) synthesis counts 80,688 cells
+and 25,401 flip-flops, at 45.11%. The floorplan check holds revision B to
+45.1% with the same 0.5% either side as revision A's 43%.
 
 16.7 AHB request after shift mode
 ---------------------------------
