@@ -124,6 +124,11 @@ A's routed netlist. The equivalence proof of revision B's netlists passed
 simulation has no cell delays. The cause is not found. The item stands in
 ``signoff/pending``.
 
+Later, run rev-b-02 found the cause: the read open across the core reset did
+end with ERROR, and the run stopped at a status read after the bench's twenty
+cycles of shift mode and a core reset alone, which left the AHB slave idle
+with its request high. The reading of the failure above was wrong.
+
 Own checks of revision B: the floorplan check failed one item, ``floorplan
 utilization 45.12 % (43 +- 0.5)``. The check holds every floorplan to
 revision A's sizing target of 43%, while revision B takes revision A's
