@@ -44,6 +44,8 @@ route-10, pass 9  routed, ECO    +0.024     0      +0.102     not counted       
 route-10, pass 13 routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
 signoff-05, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 rev-b-02          routed, ECO    +0.205     0      +0.077     8,884 entries               0      1,545,744 um2 (50.50 %)
+signoff-06, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
+signoff-06, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -123,3 +125,8 @@ signoff-05: shift mode leaves the AHB slave idle with its request high, and
 a core reset alone leaves it so. Revision B's slave now clears that request
 (specification, section 16.7), and its layout is built again in revision A's
 floorplan (flow slack at ss with maximum wire RC).
+
+signoff-06 is ``make signoff`` from a clean checkout of commit ``f626ab7``:
+both revisions gave ``SIGNOFF PASS`` (revision A 30 checks, revision B 31,
+revision B's setup +0.542 ns and hold +0.061 ns at sign-off) with every own
+check passing. Its figures renew ``runs/signoff.csv``.

@@ -61,3 +61,78 @@ Revision A's clean build gave the same ``cts.def`` (sha256
 gave the same ``final.def`` (``9c004c780545b6cb``) as the working build of
 run rev-b-02, and the four views of ``views/revision_b`` equal the rebuilt
 ones byte for byte.
+
+5. Revision B: result
+---------------------
+
+Revision B's sign-off ran after revision A's own checks, from about 04:41
+UTC, and took about 2 hours 9 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 226 s
+   PASS  frozen       4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed, 1389 s
+   PASS  electrical   19 of 19 items passed, 1660 s
+   PASS  slack        48 of 48 items passed, 1704 s
+   PASS  ir           2 of 2 items passed, 1978 s
+   PASS  clocks       16 of 16 items passed, 2925 s
+   PASS  routing      6 of 6 items passed, 3637 s
+   PASS  lvs          10 of 10 items passed, 3816 s
+   PASS  drc          3 of 3 items passed, 7433 s
+           note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8 (the kit's)
+           note: density was not checked
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uplink_decoder_b: 31 passed; not applicable: levels, faults, record
+
+The frozen checks found 0 changes in ports, pins, pin order and outline
+against revision A's routed layout. The gate-level ``core_reset`` run that
+failed in signoff-05 passed from every seed on the routed netlist.
+
+======  ============  ============  ============
+Mode    Corner        Setup (ns)    Hold (ns)
+======  ============  ============  ============
+func    ss_100C_1v60  +0.542        +0.314
+func    tt_025C_1v80  +3.752        +0.148
+func    ff_n40C_1v95  +4.412        +0.061
+shift   ss_100C_1v60  +21.500       +0.351
+shift   tt_025C_1v80  +22.978       +0.148
+shift   ff_n40C_1v95  +23.565       +0.061
+======  ============  ============  ============
+
+==============================  =========================================
+Figure                          Value
+==============================  =========================================
+Cells synthesized               80,688, 25,401 flip-flops
+Cells placed, area              117,449 cells, 1,545,744 um2, 50.50%
+Wire                            7,738,865 um, 1,198,462 vias
+Power, workload run             194.98 mW (SRAM 64.70 mW, clock 57.88 mW)
+IR drop, VDD / VSS              0.468% (8.42 mV)
+Worst slew, worst load          0.553 ns (0.75), 20.7 fF (27.56)
+Recovery, ``func``, ss          +1.073 ns
+Coverage, lines / branches      99.35% / 98.78%
+Mutants caught                  86.7% of all, 95% in control logic
+Frame interval                  7.997 cycles
+Tag rewrite, worst              72 cycles
+==============================  =========================================
+
+6. Revision B: own checks
+-------------------------
+
+All passed:
+
+- Floorplan, at 45.11% against revision B's 45.1%.
+- Copy separation and clock ownership, placed and routed: 8,744 triples,
+  closest copies 10.88 um, no clock cell serving two copies.
+- Clock report: ``clk`` at ss_100C_1v60 reaches the registers in 5.897 to
+  6.724 ns, the copies' means 0.244 ns apart; ``hclk`` in 5.685 to
+  5.763 ns; worst sink slew 0.196 ns.
+- Scan flush of the routed netlist: 8 chains, 25,401 flops (3,176 and
+  7 x 3,175), 2 lockup latches.
+- Four-state reset run of the synthesized and the routed netlist.
+
+The whole ``make signoff`` took 264 minutes and ended with status 0.
+``runs/signoff.csv`` holds both revisions' figures of this run. The release
+run (``signoff run --release`` on both configurations) was not run: it
+compares its figures with this record and takes about four hours.
