@@ -460,8 +460,20 @@ Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Seque
 Reset after shift mode                           ``hresetn`` and ``rst_n`` ``rst_n`` alone serves                    Specification, 16.7
 Cells after synthesis                            72,802 (run route-08)     80,688 (run rev-b-02)                     Synthesis
 Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-02)                     Synthesis
-Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       From revision B's sign-off                \-
+Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       Below (run signoff-06)                    \-
 ================================================ ========================= ========================================= ==========================
 
 Revision B needs its own timing models, because its logic and its layout
 differ from revision A's inside the same outline.
+
+Revision B's sign-off (run signoff-06) gave ``SIGNOFF PASS`` with these
+figures: setup +0.542 ns (func, ss_100C_1v60) and hold +0.061 ns
+(ff_n40C_1v95); recovery of the reset releases +1.073 ns at ss_100C_1v60;
+worst slew 0.553 ns and worst load 20.7 fF; IR drop 0.468% (8.42 mV) with the
+feed of section 3; 194.98 mW on the workload run. ``clk`` reaches the
+registers in 5.897 to 6.724 ns at ss_100C_1v60, 3.249 to 3.679 ns at
+tt_025C_1v80 and 2.132 to 2.396 ns at ff_n40C_1v95, the copies' means at
+most 0.244 ns apart; ``hclk`` in 5.685 to 5.763 ns at ss_100C_1v60. The eight
+scan chains hold 25,401 flip-flops (3,176 and 7 x 3,175) with 2 lockup
+latches. The frozen checks found no change in ports, pins, pin order or
+outline against revision A's routed layout.

@@ -11,67 +11,74 @@ outside the SRAMs is triplicated and voted, and the three copies of every
 voted flop stand at least 10 um apart. Configuration, status and the error
 counters sit behind AHB-Lite on a 40 MHz clock of their own.
 
-![Routed layout of run route-10, pass 13, which signoff-05 rebuilt equal from a clean checkout](doc/layout_routed.png)
+![Routed layout of run route-10, pass 13, which signoff-05 and signoff-06 rebuilt equal from clean checkouts](doc/layout_routed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the latest result.
-Layout and sign-off figures of revision A come from run signoff-05, `make
-signoff` from a clean checkout of commit `126436c`, which gave `SIGNOFF PASS`
-for revision A (30 checks passed) and the project's own checks all passing.
+The table gives each target of the specification against the latest result
+for revision A. Its layout and sign-off figures come from run signoff-06,
+`make signoff` from a clean checkout of commit `f626ab7`, which gave
+`SIGNOFF PASS` for both revisions (A: 30 checks, B: 31) and every own check
+passing; revision A's figures there equal those of signoff-05. Revision B's
+figures are given under Status.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV; aim 0.25 ns | +0.329 ns (func, ss); aim met | sign-off slack, signoff-05 |
-| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.107 ns (func, ff, removal) | sign-off slack, signoff-05 |
-| Slew and load at ss, tt and ff | SDC and Liberty limits | met: worst slew 0.510 ns (0.75), worst load 23.79 fF (27.56) | sign-off electrical, signoff-05 |
-| Frame interval, four full lanes | <= 8.0 cycles | 7.997, no frame dropped | run test=workload, signoff-05 |
-| Tag entry rewrite, four full lanes | <= 72 cycles (specification section 4.3) | 72 at most, bounded from the lanes and deliveries | run test=workload, signoff-05 |
-| Size | about 36,000 cells planned | 72,802 cells synthesized (plan corrected, specification section 13) | synthesis, signoff-05 |
-| Utilization | 43% | 43.16% at floorplan, 48.53% routed | utilization check, signoff-05 |
-| Die area and aspect ratio | 6,356,000 to 6,356,700 um2; 3.96 to 4.04 | 6,356,348 um2, 4.002 (5043.44 x 1260.32 um) | sign-off goals, signoff-05 |
-| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals, signoff-05 |
-| Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-05 |
-| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.468% VDD (8.42 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-05 |
-| Router DRC markers, antennas | 0 | 0 and 0 | sign-off routing and antenna, signoff-05 |
-| DRC, kit deck | clean | clean, 236 rules; density not checked, SRAM insides left to the kit | sign-off drc, signoff-05 |
-| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-05 |
-| Committed views | equal to the rebuilt ones | 4 of 4 equal | sign-off rebuilt, signoff-05 |
-| Coverage, lines and branches | >= 90% | 100% and 100%, unreachable branches excluded with their reasons (specification sections 5 and 6) | sign-off coverage, signoff-05 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-05 |
-| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-05 |
-| Repeatable build | two builds equal | clean build of `126436c` equal to the working build at the clock tree, routing and the ECO (`final.def` `9b692368`); two clean builds of `27c992a` equal (repeat-02) | signoff-05, repeat-02 |
+| Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty, 5% OCV; aim 0.25 ns | +0.329 ns (func, ss); aim met | sign-off slack, signoff-06 |
+| Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.107 ns (func, ff, removal) | sign-off slack, signoff-06 |
+| Slew and load at ss, tt and ff | SDC and Liberty limits | met: worst slew 0.510 ns (0.75), worst load 23.79 fF (27.56) | sign-off electrical, signoff-06 |
+| Frame interval, four full lanes | <= 8.0 cycles | 7.997, no frame dropped | run test=workload, signoff-06 |
+| Tag entry rewrite, four full lanes | <= 72 cycles (specification section 4.3) | 72 at most, bounded from the lanes and deliveries | run test=workload, signoff-06 |
+| Size | about 36,000 cells planned | 72,802 cells synthesized (plan corrected, specification section 13) | synthesis, signoff-06 |
+| Utilization | 43% | 43.16% at floorplan, 48.53% routed | utilization check, signoff-06 |
+| Die area and aspect ratio | 6,356,000 to 6,356,700 um2; 3.96 to 4.04 | 6,356,348 um2, 4.002 (5043.44 x 1260.32 um) | sign-off goals, signoff-06 |
+| SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals, signoff-06 |
+| Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-06 |
+| Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.468% VDD (8.42 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-06 |
+| Router DRC markers, antennas | 0 | 0 and 0 | sign-off routing and antenna, signoff-06 |
+| DRC, kit deck | clean | clean, 236 rules; density not checked, SRAM insides left to the kit | sign-off drc, signoff-06 |
+| LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-06 |
+| Committed views | equal to the rebuilt ones | 4 of 4 equal | sign-off rebuilt, signoff-06 |
+| Coverage, lines and branches | >= 90% | 100% and 100%, unreachable branches excluded with their reasons (specification sections 5 and 6) | sign-off coverage, signoff-06 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-06 |
+| Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-06 |
+| Repeatable build | two builds equal | clean builds of `126436c` (signoff-05) and `f626ab7` (signoff-06) equal to the working build at the clock tree, routing and the ECO (`final.def` `9b692368`); revision B's `final.def` `9c004c78` equal too; two clean builds of `27c992a` equal (repeat-02) | signoff-06, repeat-02 |
 | CI time | < 20 min | 11 min 35 s on `126436c`, beside the clean sign-off's build | `.ci/run`, clean checkout, empty `HOME` |
 
 ## Status
 
-Revision A is signed off: run signoff-05, `make signoff` from a clean
-checkout of `126436c`, gave `SIGNOFF PASS` for it, and the project's own
-checks (floorplan, separation and clock ownership, utilization, clock report,
-scan flush of the routed netlist, four-state reset run) passed. The fixes
-since signoff-04 (run route-10): each corner is extracted with the kit's
-rules for it; `and2_0` is padded like `conb_1` against npc.2; the ECO repairs
-on the routed wires in rounds and then splits the nets that OpenROAD's timer
-reads over 95% of the slew limit, because the router's timer read one such
-slew at 0.37 ns where sign-off read 0.85 ns. `signoff/pending` holds no row of revision A.
+Both revisions are signed off: run signoff-06, `make signoff` from a clean
+checkout of `f626ab7`, gave `SIGNOFF PASS` for revision A (30 checks) and
+revision B (31 checks), and the project's own checks (floorplan, separation
+and clock ownership, utilization, clock report, scan flush of the routed
+netlist, four-state reset run) passed on both. `signoff/pending` is empty.
+Release 1.0 is not made: `signoff run --release` on both configurations has
+not been run, and no tag is set.
 
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
-`build/b`. Its front-end checks passed in the working build (bench, coverage,
-mutants, gate-level runs, equivalence, RTL, crossings), and its layout in
-revision A's floorplan gave the same `final.def` (`5e8f922e`) in the working
-build and in signoff-05's clean build (flow: +0.504 ns setup, +0.054 ns hold
-on the slow and fast corners' extraction, no pin over 95% of the slew limit
-by OpenROAD's timer). Revision B is not signed off. Its sign-off, the second
-half of signoff-05, gave `SIGNOFF FAIL` with 30 checks passed (frozen 4 of
-4, setup +0.861 ns, hold +0.080 ns, electrical, IR drop 0.468%, DRC clean,
-LVS 10 of 10, rebuilt 4 of 4) and one failed: the gate-level run
-`core_reset` of its routed netlist hangs (an AHB read open across a core
-reset never ends), while the RTL, its synthesized netlist and revision A's
-routed netlist pass that run. The cause is not found; the item stands in
-`signoff/pending`. The project's floorplan check then failed revision B on
-revision A's 43% sizing target (45.12% in the frozen outline), which stopped
-revision B's remaining own checks in that run. Release 1.0 is not made.
+`build/b`, laid out in revision A's outline, SRAM places, pins and power
+grid. Its figures in signoff-06:
+
+| Item | Revision B (signoff-06) |
+|---|---|
+| Frozen against revision A's routed layout | ports, pins, pin order, outline: 0 changes |
+| Setup / hold, worst | +0.542 ns (func, ss) / +0.061 ns (func and shift, ff) |
+| Utilization | 45.11% at the floorplan (own check, target 45.1%), 50.50% routed |
+| Cells | 80,688 synthesized, 25,401 flip-flops; 117,449 placed |
+| Copy separation | 10.88 um, 8,744 triples; no clock cell serves two copies |
+| `clk` insertion and skew, ss | 5.897 to 6.724 ns; copies' means 0.244 ns apart |
+| Frame interval | 7.997 cycles |
+| Power, IR drop | 194.98 mW; 0.468% (8.42 mV), typical SRAM view |
+| DRC, LVS, rebuilt views | clean (density not checked, SRAM insides left to the kit), 10 of 10, 4 of 4 |
+| Coverage, mutants | 99.35% lines, 98.78% branches; 26 of 30 and 19 of 20 |
+| Scan | 8 chains, 25,401 flops, 2 lockup latches |
+
+In signoff-05 revision B's routed netlist hung in the gate-level
+`core_reset` run: shift mode left the AHB slave idle with its request high,
+and a core reset alone did not clear it. Revision B's slave now clears it
+(specification section 16.7, run rev-b-02); revision A keeps the limit that
+`hresetn` is pulsed with `rst_n` after shift mode.
 
 IR-drop and timing figures that involve the SRAMs rest on the macro's typical
 view and are estimates. The drop is fed over every met4 pin shape of the
@@ -92,7 +99,7 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
   section 16.7, run rev-b-02). Revision B clears such a request. No RTL case
   of the bench starts the slave in that state; only the gate-level
   `core_reset` run, after shift mode, reaches it.
-- Hold is left as routed by the ECO (+0.107 ns at sign-off, signoff-05).
+- Hold is left as routed by the ECO (+0.107 ns for revision A and +0.061 ns for revision B at sign-off, signoff-06).
 - Three mutants survive, and none of them changes a port, so no run of the
   testbench can catch them. Written into a copy of the RTL, each passes every
   run.
