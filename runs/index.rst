@@ -41,7 +41,7 @@ signoff-04        routed, ECO    +0.487     0      +0.108     see record        
 rev-b-01          routed, ECO    +0.802     0      +0.090     10,345 entries              0      3,164,278 um2 (51 %)
 route-10, pass 1  routed, ECO    -1.124     n/a    +0.101     not counted                 0      n/a
 route-10, pass 9  routed, ECO    +0.024     0      +0.102     not counted                 0      n/a
-route-10, pass 13 routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
+route-10 pass 13  routed, ECO    +0.024     0      +0.102     not counted                 0      3,023,419 um2 (49 %)
 signoff-05, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 rev-b-02          routed, ECO    +0.205     0      +0.077     8,884 entries               0      1,545,744 um2 (50.50 %)
 signoff-06, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
