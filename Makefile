@@ -199,6 +199,22 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory rev-b-revision-signoff || status=1; \
 	exit $$status
 
+# Release 1.0: both revisions built as for make signoff, then the sign-off
+# command's release bars on each, one after the other. Each run has its own
+# folder (signoff-release under each revision's build folder).
+.PHONY: release revision-release
+release: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory handoff > $(BUILD)/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff.log; exit 1; }
+	status=0; \
+	{ $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff > $(REV_B_BUILD_LOG) 2>&1; } & build_b=$$!; \
+	$(MAKE) --no-print-directory revision-release || status=1; \
+	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
+	$(MAKE) --no-print-directory rev-b-revision-release || status=1; \
+	exit $$status
+
+revision-release: $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF) --release --out $(BUILD)/signoff-release
+
 # One revision: the sign-off command, then the own checks of its layout.
 .PHONY: revision-signoff
 revision-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
