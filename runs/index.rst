@@ -46,6 +46,8 @@ signoff-05, A     routed, ECO    +0.024     0      +0.102     see record        
 rev-b-02          routed, ECO    +0.205     0      +0.077     8,884 entries               0      1,545,744 um2 (50.50 %)
 signoff-06, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 signoff-06, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
+release-01, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
+release-01, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -130,3 +132,10 @@ signoff-06 is ``make signoff`` from a clean checkout of commit ``f626ab7``:
 both revisions gave ``SIGNOFF PASS`` (revision A 30 checks, revision B 31,
 revision B's setup +0.542 ns and hold +0.061 ns at sign-off) with every own
 check passing. Its figures renew ``runs/signoff.csv``.
+
+release-01 is ``make release`` from a clean checkout of commit ``1a1e7d8``
+(the sources of ``f626ab7``): the same layouts as signoff-06, and ``signoff
+run --release`` gave ``SIGNOFF PASS`` for revision A (31 checks) and
+revision B (32 checks), each of the 16 recorded figures
+within its bound of ``runs/signoff.csv``.
+Release 1.0 is tagged ``v1.0``.

@@ -134,5 +134,6 @@ All passed:
 
 The whole ``make signoff`` took 264 minutes and ended with status 0.
 ``runs/signoff.csv`` holds both revisions' figures of this run. The release
-run (``signoff run --release`` on both configurations) was not run: it
-compares its figures with this record and takes about four hours.
+run (``signoff run --release`` on both configurations) was not part of this
+run: it compares its figures with this record, and run release-01 made it on
+the same sources.
