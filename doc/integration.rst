@@ -16,7 +16,10 @@ macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) and the AHB-Lite clock
 with its signal pins on met2 and met3 at the die edge and its supply pins on
 met4. The delivered layout of revision A passed the whole sign-off in run
 signoff-05, ``make signoff`` from a clean checkout of commit ``126436c``, and
-its figures below come from that run unless marked.
+its figures below come from that run unless marked. Runs signoff-06 and
+release-01 rebuilt the same routed layout of revision A from clean checkouts
+and gave ``SIGNOFF PASS`` again, release-01 under the release bars, for both
+revisions. Release 1.0 is tagged ``v1.0``.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 layout, once its GDS is built.

@@ -11,7 +11,7 @@ outside the SRAMs is triplicated and voted, and the three copies of every
 voted flop stand at least 10 um apart. Configuration, status and the error
 counters sit behind AHB-Lite on a 40 MHz clock of their own.
 
-![Routed layout of run route-10, pass 13, which signoff-05 and signoff-06 rebuilt equal from clean checkouts](doc/layout_routed.png)
+![Routed layout of run route-10, pass 13, which signoff-05, signoff-06 and release-01 rebuilt equal from clean checkouts](doc/layout_routed.png)
 
 ## Targets and results
 
@@ -19,8 +19,10 @@ The table gives each target of the specification against the latest result
 for revision A. Its layout and sign-off figures come from run signoff-06,
 `make signoff` from a clean checkout of commit `f626ab7`, which gave
 `SIGNOFF PASS` for both revisions (A: 30 checks, B: 31) and every own check
-passing; revision A's figures there equal those of signoff-05. Revision B's
-figures are given under Status.
+passing; revision A's figures there equal those of signoff-05. Run
+release-01, `make release` from a clean checkout of `1a1e7d8` (the sources
+of `f626ab7`), rebuilt the same layouts and gave the same figures under the
+release bars. Revision B's figures are given under Status.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -47,13 +49,33 @@ figures are given under Status.
 
 ## Status
 
-Both revisions are signed off: run signoff-06, `make signoff` from a clean
-checkout of `f626ab7`, gave `SIGNOFF PASS` for revision A (30 checks) and
-revision B (31 checks), and the project's own checks (floorplan, separation
-and clock ownership, utilization, clock report, scan flush of the routed
-netlist, four-state reset run) passed on both. `signoff/pending` is empty.
-Release 1.0 is not made: `signoff run --release` on both configurations has
-not been run, and no tag is set.
+Both revisions are signed off and released as 1.0 (tag `v1.0`):
+
+- Run signoff-06, `make signoff` from a clean checkout of `f626ab7`, gave
+  `SIGNOFF PASS` for revision A (30 checks) and revision B (31 checks), and
+  the project's own checks (floorplan, separation and clock ownership,
+  utilization, clock report, scan flush of the routed netlist, four-state
+  reset run) passed on both.
+- Run release-01, `make release` from a clean checkout of `1a1e7d8`, whose
+  sources, scripts and views are those of `f626ab7`, rebuilt the same
+  `final.def` of both revisions and ran `signoff run --release` on both
+  configurations: `SIGNOFF PASS` for revision A (31 checks) and revision B
+  (32 checks), each recorded figure within its bound of `runs/signoff.csv`.
+  The own checks were not run again there; they rest on signoff-06.
+- `signoff/pending` is empty. The commits after `1a1e7d8` up to `v1.0`
+  change only records and documents.
+
+What stays open is listed below under the known weaknesses: figures that
+rest on the SRAM's typical view, density (not checked, left to the chip),
+the three surviving mutants that no port shows, and the limits of revision
+A's AHB slave after shift mode.
+
+The hand-off files of each revision, written by `make handoff` (revision A
+in `build/handoff`, revision B in `build/b/handoff`): the GDS, the abstract
+LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist,
+the SPEF of each of those corners, and the SDC of the func and shift modes.
+The LEF and Liberty are committed in `views/revision_a` and
+`views/revision_b`, and sign-off compares them with the rebuilt ones.
 
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
@@ -182,3 +204,7 @@ Liberty view and the parasitics for each corner, netlist and the SDC of both
 modes. `make views` and `make rev-b-views` copy the abstract and the Liberty
 views into `views/revision_a` and `views/revision_b`, where sign-off compares
 them with the ones that its own build writes.
+
+`make release` builds both revisions as `make signoff` does and then runs
+`signoff run --release` on revision A and then on revision B, into
+`build/signoff-release` and `build/b/signoff-release` (run release-01).
