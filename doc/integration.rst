@@ -19,7 +19,8 @@ signoff-05, ``make signoff`` from a clean checkout of commit ``126436c``, and
 its figures below come from that run unless marked. Runs signoff-06 and
 release-01 rebuilt the same routed layout of revision A from clean checkouts
 and gave ``SIGNOFF PASS`` again, release-01 under the release bars, for both
-revisions. Release 1.0 is tagged ``v1.0``.
+revisions. Release 1.0 is commit ``decb479``; the release table of the
+README names each release by its commit.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 layout, once its GDS is built.

@@ -112,6 +112,8 @@ layouts equal to these (section 2), they passed on both revisions: floorplan
 6. Release
 ----------
 
-Release 1.0 is tagged ``v1.0``. The commits after ``1a1e7d8`` up to the tag
+Release 1.0 is commit ``decb479``. The commits after ``1a1e7d8`` up to it
 change only this record, the runs table, the README and the integration
-notes.
+notes. A tag ``v1.0`` was set on that commit in the working copy, but tags do
+not travel with the branch, so the project has none. Releases are named by
+their commit.
