@@ -223,6 +223,22 @@ revision-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory layout-checks routed-checks clock-report scan-check reset-check || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- power breakdown
+# Workload power of a finished sign-off run by unit, class and register group
+# (run power-01). The split runs in OpenROAD, since the router's timer lacks
+# the command that sets a pin's activity.
+POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF)))
+POWER_DIR := $(BUILD)/power
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	POWER_RUN=$(POWER_RUN) POWER_SPLIT=$(POWER_DIR)/clock_only.tsv openroad -no_splash -no_init -threads 1 \
+	  -exit scripts/power_split.tcl > $(POWER_DIR)/split.log 2>&1 || { tail -20 $(POWER_DIR)/split.log; exit 1; }
+	grep -q '^REGISTERS [1-9]' $(POWER_DIR)/split.log
+	python3 scripts/power_breakdown.py $(POWER_RUN) --clock-only $(POWER_DIR)/clock_only.tsv \
+	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib | tee $(POWER_DIR)/breakdown.txt
+
 # ---------------------------------------------------------------- checks of the netlists
 # Shift through every scan chain, and a four-state reset run. They read the
 # netlists as they stand and never rebuild them. CHECK_NETLIST is the routed
