@@ -390,3 +390,90 @@ duplicate that takes the place of a frame hides that frame's loss. Counters 8,
 9, 9, 11 and 12 flag only the second 9, and no loss. This is stated as a known
 limit of revision B (specification, section 16.1) and is checked as such by
 case examples of the sequence run (done, commit ``c095518``).
+
+6 Findings of the review of the power recovery
+==============================================
+
+The power recovery of revision B (specification, section 16.8) was reviewed
+before its RTL was laid out, by a reviewer who had no part in the plan and
+was given the requirements, the plan and the power analysis of run
+power-01. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The plan put one clock gate on each SRAM port. Its latch holds the
+       enable through the high phase of ``clk`` and is state outside the
+       SRAMs that is not triplicated. An upset that sets it just after an
+       edge without an access, while the select for the next edge is
+       already low, gives the macro an edge in mid-cycle on an address that
+       is still settling, and a valid codeword is written to the wrong word.
+     - High
+     - The SRAM port gates are left out. The SRAM clock pins stay on the
+       fourth tree and are clocked on every edge, as in release 1.0. A port
+       clock voted from three per-copy gates is a possible later change.
+     - Revision B's RTL has no SRAM gate (``eco/revision_b_power.patch``);
+       run power-02 measured the plan with them.
+   * - P2
+     - An upset that falls less than the enable path's delay before an edge
+       reaches the gates' latches after they have closed. The gated copy is
+       then rewritten one edge later than an ungated one would be, and the
+       disagreement can last into a second cycle.
+     - Moderate
+     - Section 16.8.1 gives the bound: the next edge, or the one after for
+       an upset within the enable path's delay of the edge.
+     - Specification section 16.8.1.
+   * - P3
+     - A latch upset that opens a gate in the high phase of ``clk`` clocks
+       that copy in mid-cycle, and it can take an input that already holds
+       the next value. The plan said that the copy loads the value it holds.
+     - Minor
+     - The text now says that the copy may take the next value early, that
+       the next edge rewrites it from the vote, and that the flag may count
+       one.
+     - Specification section 16.8.1.
+   * - P4
+     - With a port gate, a port stops with its last request still
+       registered, so "the macro sees the same accesses" was not shown for
+       a later access on the other port.
+     - Moderate
+     - No SRAM gate is kept (P1), so every port registers a deselect on
+       every idle edge, as in release 1.0.
+     - As P1.
+   * - P5
+     - Synthesis counted 1,107 cells fewer than release 1.0 with 238 gates
+       added. If the hold of the vote had gone from a gated register's
+       input, a mismatch would load the input and all three copies would
+       agree on a wrong value.
+     - Moderate
+     - The input cone of copy A, bit 0, of ``SYNC_LOSSES[0]`` in the
+       synthesized netlist reads all three copies, the clear and the event.
+       The drop is spread over units that have no gate (lane receivers 132
+       cells, readout 414). The equivalence proof holds each gated copy's
+       input to the RTL, which holds the vote. The locked testbench has no
+       case that upsets one copy while its enable is low.
+     - Sign-off equivalence of revision B; the cone was read once, in run
+       power-02.
+   * - P6
+     - The engine's arrival enable comes from the corrector across the
+       strip, and reaches a gate whose clock pin is ahead of its registers.
+       The plan gave no slack for it, and left the readout's arrival
+       registers out for the same reason.
+     - Moderate
+     - The layout runs time every gate enable. The engine's arrival stays
+       gated if it meets setup with the 0.35 ns uncertainty at ss.
+     - Runs power-02 and power-03.
+   * - P7
+     - Each of the 768 tag-entry gates costs 16.05 uW of clock power, not
+       the 13.4 uW of two free flip-flops, and port 0's saving with
+       independent selects is 8.22 mW.
+     - Minor
+     - The estimate uses 16.05 uW a gate.
+     - Specification section 16.8.

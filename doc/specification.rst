@@ -883,6 +883,122 @@ reset alone after shift mode leaves the bus usable. In normal operation the
 request is already low whenever the slave is idle, so no reachable sequence
 of transfers changes.
 
+16.8 Power recovery
+-------------------
+
+Release 1.0's revision B draws 194.98 mW on the sustained workload of section
+12 at tt_025C_1v80 (run power-01). Of that, 132 mW is spent on clock edges:
+57.88 mW in the clock trees, 49.62 mW in flip-flop clock pins and 24.55 mW in
+the SRAM clock pins, and 40 mW is the fixed SRAM estimate of the limits. Most
+of those edges change nothing. The registers' 3,690 flip-flops keep their
+value on 99.9% of edges. Release 1.1 stops those edges with per-copy clock
+gates. Nothing seen at the ports or the registers changes, and every rule of
+sections 1 to 16.7 holds. Nothing is paced or resized.
+
+The target is 175 mW on the same workload, with an aim of 160 mW. The gated
+registers and the saving that run power-01 gives for each are listed below.
+The saving is the clock tree and clock pin power of the edges on which the
+registers hold.
+
+===================================== ================================= ======== ======= ========
+Registers                             Clock enable                      Flops    Gates   Saving
+===================================== ================================= ======== ======= ========
+Lane counters, 28                     Increment nonzero or lane clear   1,344    84      8.95 mW
+Sequence counters, 12                 Event or lane clear               576      36      3.82 mW
+Vote-mismatch counters, 22            Rising flag or mismatch clear     1,056    66      7.10 mW
+Engine queue head, 4                  Push or pop                       432      12      2.9 mW
+Engine queue tail, 4                  Push                              432      12      2.9 mW
+Engine arrival lane and message, 4    Correction valid                  456      12      2.9 mW
+Readout pair entries, 4               Arrival of that pair              624      12      3.99 mW
+Locator holding registers, 4          Syndrome valid or taken           372      12      2.43 mW
+Total                                                                   5,292    246     35.0 mW
+===================================== ================================= ======== ======= ========
+
+The engine queue's 5.81 mW is split evenly between head and tail. The new
+gates are clocked on every edge. At the 16.05 uW that each tag-entry gate
+costs in run power-01 they take back 3.95 mW, which leaves an estimate of
+164 mW.
+
+Left out are the tag entries, whose rewrite takes one entry every cycle
+(section 4.3), the lane receivers, which shift on every edge, and the
+readout's arrival data, whose enables would come from the lanes across the
+strip. The SRAM ports are left out as well, although 20.1 mW of their clock
+power falls on edges without an access. A single gate on a port would hold
+its enable in a latch that is not triplicated, and an upset of that latch
+just after an edge can clock the macro in mid-cycle on an address that is
+still settling. A port clock voted from three per-copy gates would avoid
+that, and is not part of this release.
+
+16.8.1 Gated registers
+^^^^^^^^^^^^^^^^^^^^^^
+
+A gated register (``uld_gated_tmr_reg``) is a voted register of section 8
+whose three copies each have their own clock gate. The gates stand in their
+copy's bands with that copy's flops, and hang on that copy's clock tree. The
+three gates take one enable, which is the unit's enable, computed from voted
+values, or the register's own vote mismatch. The register's input holds the
+voted value whenever the unit's enable is low, as it does in release 1.0, so
+a gate opened by the mismatch alone loads the vote.
+
+An upset copy of a gated register is therefore rewritten on the next clock
+edge, as in any other register: the disagreement opens all three gates for
+that edge. The one exception is an upset that falls less than the enable
+path's delay before an edge. The gates' latches have closed by the time the
+mismatch reaches them, so the copy is rewritten one edge later, and its
+disagreement lasts into a second cycle. The bound for every gated register
+is therefore the edge after next. The worked cases below show it.
+
+* ``FRAMES_RECEIVED[0]`` holds 5, and an ion sets copy B to 7 in a cycle
+  without a frame. The mismatch opens the three gates, the copies load the
+  saturating sum of the vote (5) and zero, and copy B reads 5 after the
+  edge. The registers' flag is high for one cycle, and ``MISMATCH[20]``
+  counts one, as in release 1.0.
+* An injection resets copy A of the registers (section 11). Every counter
+  with a nonzero count disagrees, so its gates open and copy A is rewritten
+  from the vote on the next edge. Without the mismatch in the enable, copy A
+  of a counter without events, such as ``SYNC_LOSSES``, would stay at zero,
+  and a later injection into copy B would outvote copy C and clear it.
+* An upset in the latch of one copy's gate opens it while the enable is low.
+  If it comes while ``clk`` is low, the latch follows the enable again before
+  the edge. If it comes while ``clk`` is high, that copy is clocked in
+  mid-cycle and takes its input, which may already hold the next value. The
+  copy then disagrees until the next edge, which rewrites it from the vote,
+  and the unit's flag may count one.
+* An upset closes one copy's gate while the enable is high. That copy keeps
+  its old value for one edge, disagrees, and the mismatch opens the gates
+  for the next edge, which loads the vote. The flag is high for one cycle
+  and counts once.
+
+Mismatch counting is unchanged for every upset but the late one above: a
+disagreement in a gated register raises its unit's flag once and counts
+once, as in an ungated one. A late upset that the next edge would have
+repaired before the flag register saw it now lasts a cycle and counts one.
+
+16.8.2 Scan, clock trees and layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In shift mode ``scan_en`` forces every new gate on through its test enable,
+as for the gates of release 1.0, so every chain still reaches every flop. In
+capture the gates follow their enables.
+
+Each gated net gets a tree of its own, built before the copy roots, which
+are balanced to it (section 15). A gate's enable is timed to the gate's
+clock pin, which the tree reaches ahead of its registers. The engine's
+arrival enable comes from the corrector across the strip, as its data does.
+
+The gates are per-copy cells, so the separation check holds them at least
+10 um from their other copies. Revision B keeps revision A's outline, pins,
+pin order, SRAM places and power grid.
+
+16.8.3 Unchanged
+^^^^^^^^^^^^^^^^
+
+The register map, reset values, tag format and counter meanings stay as in
+sections 10 and 16, so the testbench runs unchanged. The frame interval stays
+at 8 cycles or less, the tag rewrite bound of section 4.3 and every sign-off
+limit hold, and setup is met at ss with the 0.35 ns uncertainty, aiming at
+0.25 ns in hand.
+
 17 Verification
 ===============
 
