@@ -7,6 +7,9 @@
 REV_B_BUILD := $(BUILD)/b
 REV_B_SRC   := $(REV_B_BUILD)/src
 REV_B_PATCH := eco/revision_b.patch
+# Power recovery of release 1.1 (specification, section 16.8), applied after
+# the sequence-checking patch.
+REV_B_POWER_PATCH := eco/revision_b_power.patch
 REV_B_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B_BUILD) DESIGN_JSON=$(REV_B_SRC)/design.json \
   SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b \
   FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION)
@@ -16,12 +19,13 @@ REV_B_UTILIZATION := 45.1
 
 # ---------------------------------------------------------------- sources
 $(STAMPS)/rev-b-src: FORCE
-	$(call stamp,$(REV_B_PATCH) design.json $(RTL_FILES) $(TB_FILES) scripts/relocate_design.py)
+	$(call stamp,$(REV_B_PATCH) $(REV_B_POWER_PATCH) design.json $(RTL_FILES) $(TB_FILES) scripts/relocate_design.py)
 
 $(REV_B_SRC)/design.json: $(STAMPS)/rev-b-src
 	rm -rf $(REV_B_SRC) && mkdir -p $(REV_B_SRC)
 	cp -r rtl tb design.json $(REV_B_SRC)/
 	patch -s -p1 --no-backup-if-mismatch -d $(REV_B_SRC) < $(REV_B_PATCH)
+	patch -s -p1 --no-backup-if-mismatch -d $(REV_B_SRC) < $(REV_B_POWER_PATCH)
 	python3 scripts/relocate_design.py $@ $(REV_B_SRC)
 
 # ---------------------------------------------------------------- any target of revision B

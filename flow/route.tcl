@@ -14,8 +14,9 @@ file mkdir $reports_dir
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_margin    30
 # Global routes read setup about 0.1 ns worse than the extracted layout
-# (route-01), so a miss of up to that much goes on to detailed routing.
-set route_slack_floor -0.10
+# (route-01), and the ECO repairs on extracted wires, so a miss of up to
+# 0.15 ns goes on to detailed routing (run power-03).
+set route_slack_floor -0.15
 set diode_master      sky130_fd_sc_hd__diode_2
 set filler_masters    {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

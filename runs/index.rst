@@ -48,6 +48,8 @@ signoff-06, A     routed, ECO    +0.024     0      +0.102     see record        
 signoff-06, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
 release-01, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 release-01, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
+power-02          global route   -0.317     n/a    +0.103     stopped at the gate         n/a    n/a
+power-03          routed, ECO    +0.201     0      +0.088     12,036 entries              0      see record
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -138,4 +140,11 @@ release-01 is ``make release`` from a clean checkout of commit ``1a1e7d8``
 run --release`` gave ``SIGNOFF PASS`` for revision A (31 checks) and
 revision B (32 checks), each of the 16 recorded figures
 within its bound of ``runs/signoff.csv``.
-Release 1.0 is tagged ``v1.0``.
+Release 1.0 is commit ``decb479``.
+
+power-01 is no layout run: it breaks release 1.0's revision B power down by
+unit, class and register group, from release-01's power check. power-02 and
+power-03 are the first layouts of revision B with the clock gates of release
+1.1 (specification, section 16.8). power-02 still gated the SRAM ports and
+stopped at the routing gate; power-03 is the reviewed plan, routed after the
+gate was set to -0.15 ns.

@@ -13,6 +13,13 @@ synth = "build/b/synth/uplink_decoder.v"
 def   = "build/b/layout/final.def"
 gds   = "build/b/layout/final.gds"
 
+# workload power, release 1.1 (specification, section 16.8): 10% below
+# release 1.0's 194.98 mW
+
+[[goal]]
+figure = "power_mw"
+max    = 175
+
 # revision A's routed layout
 
 [frozen]

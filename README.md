@@ -18,8 +18,9 @@ counters sit behind AHB-Lite on a 40 MHz clock of their own.
 The table gives each target of the specification against the latest result
 for revision A. Its layout and sign-off figures come from run signoff-06,
 `make signoff` from a clean checkout of commit `f626ab7`, which gave
-`SIGNOFF PASS` for both revisions (A: 30 checks, B: 31) and every own check
-passing; revision A's figures there equal those of signoff-05. Run
+`SIGNOFF PASS` for both revisions (A: 30 checks, B: 31, counted without the
+record check, which that run did not judge) and every own check passing;
+revision A's figures there equal those of signoff-05. Run
 release-01, `make release` from a clean checkout of `1a1e7d8` (the sources
 of `f626ab7`), rebuilt the same layouts and gave the same figures under the
 release bars. Revision B's figures are given under Status.
@@ -37,6 +38,7 @@ release bars. Revision B's figures are given under Status.
 | SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals, signoff-06 |
 | Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-06 |
 | Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.468% VDD (8.42 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-06 |
+| Workload power, revision B | <= 175 mW from release 1.1 (10% below release 1.0); aim 160 mW | release 1.0: 194.98 mW (signoff-06); release 1.1: see Status | sign-off power, tt_025C_1v80 |
 | Router DRC markers, antennas | 0 | 0 and 0 | sign-off routing and antenna, signoff-06 |
 | DRC, kit deck | clean | clean, 236 rules; density not checked, SRAM insides left to the kit | sign-off drc, signoff-06 |
 | LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-06 |
@@ -49,21 +51,35 @@ release bars. Revision B's figures are given under Status.
 
 ## Status
 
-Both revisions are signed off and released as 1.0 (tag `v1.0`):
+The releases of the block are given below. Each is named by the commit that
+holds it; the project keeps no tags, since tags do not travel with the branch.
+
+| Release | Commit | Revisions and sign-off runs | What changed |
+|---|---|---|---|
+| 1.0 | `decb479` | A and B: signoff-06 (`make signoff`, clean checkout of `f626ab7`), `SIGNOFF PASS` with A 30 and B 31 checks, not counting the record check; release-01 (`make release`, clean checkout of `1a1e7d8`), `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included | First release of both revisions |
+| 1.1 | not yet made | A unchanged; B laid out again with per-copy clock gates (specification section 16.8) | Revision B's workload power lowered; hand-off SDC written from the final database |
+
+Release 1.0 in detail:
 
 - Run signoff-06, `make signoff` from a clean checkout of `f626ab7`, gave
   `SIGNOFF PASS` for revision A (30 checks) and revision B (31 checks), and
   the project's own checks (floorplan, separation and clock ownership,
   utilization, clock report, scan flush of the routed netlist, four-state
-  reset run) passed on both.
+  reset run) passed on both. Its check counts leave out the record check,
+  which that run did not judge.
 - Run release-01, `make release` from a clean checkout of `1a1e7d8`, whose
   sources, scripts and views are those of `f626ab7`, rebuilt the same
   `final.def` of both revisions and ran `signoff run --release` on both
   configurations: `SIGNOFF PASS` for revision A (31 checks) and revision B
   (32 checks), each recorded figure within its bound of `runs/signoff.csv`.
   The own checks were not run again there; they rest on signoff-06.
-- `signoff/pending` is empty. The commits after `1a1e7d8` up to `v1.0`
-  change only records and documents.
+- The commits after `1a1e7d8` up to `decb479` change only records and
+  documents.
+
+Release 1.1 is in progress. Its power analysis is run power-01, its plan is
+section 16.8 of the specification, reviewed in section 6 of the design
+review, and its layout runs are power-02 and power-03. `signoff/pending`
+lists what is open.
 
 What stays open is listed below under the known weaknesses: figures that
 rest on the SRAM's typical view, density (not checked, left to the chip),
