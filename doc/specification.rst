@@ -917,7 +917,9 @@ Total                                                                   5,292   
 The engine queue's 5.81 mW is split evenly between head and tail. The new
 gates are clocked on every edge. At the 16.05 uW that each tag-entry gate
 costs in run power-01 they take back 3.95 mW, which leaves an estimate of
-164 mW.
+164 mW. The layout of run power-03 measured 170.75 mW: the gated groups lost
+29.5 mW of clock power, and the tree that feeds the tag entries' gates came
+out 2.96 mW heavier than in release 1.0.
 
 Left out are the tag entries, whose rewrite takes one entry every cycle
 (section 4.3), the lane receivers, which shift on every edge, and the

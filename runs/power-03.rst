@@ -58,8 +58,46 @@ and the ECO ended at +0.201 ns. Revision A's global routes read +0.319 ns
 after repair in run release-01, so its route stage takes the same branch as
 before and its layout does not change.
 
-3. Not yet run
---------------
+3. Power
+--------
 
-The power of this layout, and the rest of the sign-off, are recorded with
-the sign-off of release 1.1.
+``signoff run --only power,goals`` on this layout gave 170.75 mW on the
+workload at tt_025C_1v80, 24.23 mW below release 1.0 and within the target
+of 175 mW (the other goals had no figure in a run of two checks, and failed
+for that reason only). ``make rev-b-power-breakdown`` split it as below, in
+mW, against run power-01.
+
+================================ ============ ============
+Class                            Release 1.0  power-03
+================================ ============ ============
+Clock tree cells and wires       57.88        53.40
+Flip-flop clock pins             49.62        30.12
+Flip-flop data and outputs       5.38         5.10
+Combinational and repair cells   17.40        17.43
+SRAM                             64.62        64.62
+Leakage                          0.08         0.08
+Total                            194.98       170.75
+================================ ============ ============
+
+The gated groups' clock power (tree and clock pins) is given below, in mW.
+
+================================ ============ ============
+Group                            Release 1.0  power-03
+================================ ============ ============
+Lane counters                    8.96         1.48
+Sequence counters                3.81         0.62
+Vote-mismatch counters           7.10         1.43
+Engine arrival                   3.17         0.61
+Engine queue                     5.86         0.79
+Readout pair entries             4.15         0.73
+Locator holding                  2.45         0.38
+Total                            35.50        6.04
+================================ ============ ============
+
+The gates took 29.5 mW off their groups, and the estimate of section 16.8
+(35.0 mW less 3.95 mW for the gates) is met there. The total fell by 24.2 mW
+only, because the tree that feeds the tag entries' 768 gates came out 2.96 mW
+heavier in this layout (15.29 against 12.33 mW), and the frame buffers'
+logic 1.07 mW heavier. The aim of 160 mW is missed by 10.75 mW. The largest
+share left that changes nothing is the SRAM ports' clock on edges without an
+access, 20.1 mW, which needs a voted port clock (design review, finding P1).
