@@ -35,8 +35,8 @@ File                                Content
 ``uplink_decoder_ff_n40C_1v95.lib`` Timing model at ff_n40C_1v95
 ``uplink_decoder.v``                Netlist of the final layout, scan chains included
 ``uplink_decoder_CORNER.spef``      Parasitics of the final layout at each corner
-``uplink_decoder_func.sdc``         Constraints of mode ``func``
-``uplink_decoder_shift.sdc``        Constraints of mode ``shift``
+``uplink_decoder_MODE_CORNER.sdc``  Constraints of mode ``func`` or ``shift`` at each
+                                    corner, as plain SDC
 =================================== ==================================================
 
 The abstract obstructs met1 to met4 over the whole outline apart from the pin
@@ -45,10 +45,27 @@ written in a session that holds its corner alone. With several corners loaded,
 every model would take the slow corner's clock-to-output and hide hold misses
 at the top. The models are written from the constraints of mode ``func``
 without ``set_driving_cell``, because the model would otherwise count the
-driving cell into every input arc. Each corner's parasitics come from the
-layout flow's extraction with the kit's rules for that corner (the largest
-wire resistance and capacitance at ss_100C_1v60, the least at ff_n40C_1v95),
-the rules that sign-off uses.
+driving cell into every input arc. The timing models are characterized on
+the layout flow's own extraction, which holds about 6.5% more capacitance
+than sign-off's.
+
+The parasitics and constraints are made as sign-off makes them. Each
+corner's SPEF is extracted in OpenROAD from the final DEF with the kit's
+rules for that corner (the largest wire resistance and capacitance at
+ss_100C_1v60, the least at ff_n40C_1v95) and the cut resistances of the
+technology LEF, and equals sign-off's file but for its date line. Each SDC
+is written in an OpenROAD session that reads only its corner's Liberty and
+SPEF, with the project's constraints of its mode. Its port budgets count from
+a named register clock pin (``-reference_pin``), the register nearest the
+mean clock arrival at that corner, which is the one that sign-off takes. The
+files are plain SDC with their units (ns, pF) and on-chip variation stated,
+and need no script of the project. Each corner is therefore timed with its
+own SDC and SPEF. ``make handoff-sdc-check`` (``make
+rev-b-handoff-sdc-check`` for revision B) reads only the hand-off netlist,
+SPEF and SDC with the kit's Liberty in a fresh OpenSTA session, for each mode
+and corner, and fails if the worst setup or hold slack of any port lies more
+than 1 ps from sign-off's. ``make handoff-sdc-check-case`` shows that an
+``agg_ready`` budget 5 ps longer fails it.
 
 The abstract LEF and the three timing models of each revision are committed
 under ``views/revision_a`` and ``views/revision_b`` by ``make views`` and

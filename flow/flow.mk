@@ -50,7 +50,8 @@ freeze-outline: $(LAYOUT_DIR)/floorplan.def
 # ---------------------------------------------------------------- clock tree, routing and ECO
 # Each stage starts from the database of the one before and writes its own
 # database and DEF, so it can be run again alone.
-LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py
+LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py \
+  flow/handoff_spef.tcl flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
 CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/hooks/clock_tree.tcl
 ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 ECO_FILES   := flow/eco.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/hooks/eco_repair.tcl
@@ -124,9 +125,19 @@ slack-signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, a Liberty view for each corner (one session each),
-# netlist, parasitics and the constraints of both modes.
+# netlist, and for each corner its parasitics and each mode's constraints as
+# plain SDC.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
+
+# The parasitics and the constraints are made in OpenROAD from the DEF, as
+# sign-off makes them. The router's extraction held 6.5% more capacitance than
+# sign-off's, and on sign-off's parasitics the router took other registers as
+# nearest the mean clock arrival than sign-off's timer. $(1) script, $(2) log.
+define run-openroad
+openroad -exit -no_splash -threads 4 -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+endef
 
 .PHONY: handoff
 handoff: $(FINAL_GDS)
@@ -138,12 +149,18 @@ handoff: $(FINAL_GDS)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(FINAL_DEF:.def=.v) $(HANDOFF_DIR)/$(DESIGN).v
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(FINAL_DEF:.def=)_$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run-openroad,flow/handoff_spef.tcl,$(HANDOFF_DIR)/handoff_spef_$$corner.log); \
+	  for mode in $(HANDOFF_MODES); do \
+	    MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(call run-openroad,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/handoff_sdc_$${mode}_$$corner.log); \
+	  done; \
 	done
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
 	rm $(HANDOFF_DIR)/view.sdc
-	for corner in $(HANDOFF_CORNERS); do test -s $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; \
+	  test -s $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	  for mode in $(HANDOFF_MODES); do test -s $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.sdc; done; \
+	done
 	test -s $(HANDOFF_DIR)/$(DESIGN).lef
 	sed -i -e '1i /* $(VIEW_NOTE) */' -e '/generated-by:/d' $(HANDOFF_DIR)/$(DESIGN)_*.lib
 	sed -i -e '1i # $(VIEW_NOTE)' -e '/generated-by:/d' $(HANDOFF_DIR)/$(DESIGN).lef
@@ -160,3 +177,47 @@ views: handoff
 	rm -f $(COMMITTED_VIEWS)/$(DESIGN).lef $(COMMITTED_VIEWS)/$(DESIGN)_*.lib
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_*.lib $(COMMITTED_VIEWS)/
 
+# ---------------------------------------------------------------- hand-off constraints check
+# OpenSTA (sta), an open tool, stands for the chip integrator's timer.
+# Each session reads the hand-off netlist, one corner's SPEF and that
+# corner's SDC of one mode with the kit's Liberty alone, and compares the port
+# slacks with sign-off's own for that mode and corner.
+SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF)))/timing
+HANDOFF_CHECK_DIR  := $(BUILD)/checks/handoff_sdc
+
+# $(1) mode, $(2) corner, $(3) sign-off's timing folder, $(4) log, $(5) the
+# session's own figures; CHECK_SDC in the environment stands in for the
+# hand-off SDC.
+define run-sdc-check
+HANDOFF_DIR=$(HANDOFF_DIR) MODE=$(1) CORNER=$(2) SIGNOFF_TIMING_DIR=$(3) CHECK_FIGURES=$(5) \
+  sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1
+endef
+
+.PHONY: handoff-sdc-check handoff-sdc-check-case
+handoff-sdc-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  run=$(HANDOFF_CHECK_DIR)/$${mode}_$$corner; \
+	  $(call run-sdc-check,$$mode,$$corner,$(SIGNOFF_TIMING_DIR),$$run.log,$$run.tsv) || status=1; \
+	  grep '^CHECK' $$run.log || { tail -5 $$run.log; status=1; }; \
+	  grep -q '^CHECK PASS' $$run.log || status=1; \
+	done; done; \
+	exit $$status
+
+# The check must fail on a copy of the slow corner's func SDC whose agg_ready
+# budget is 5 ps longer, timed against sign-off's figures. The unchanged file
+# must pass first, so that the shift alone makes the failure.
+HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/case
+
+handoff-sdc-check-case:
+	rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)
+	$(call run-sdc-check,func,ss_100C_1v60,$(SIGNOFF_TIMING_DIR),$(HANDOFF_CASE_DIR)/unchanged.log,$(HANDOFF_CASE_DIR)/unchanged.tsv) || true
+	tail -1 $(HANDOFF_CASE_DIR)/unchanged.log
+	grep -q '^CHECK PASS' $(HANDOFF_CASE_DIR)/unchanged.log
+	awk '/^set_input_delay .* -max .*\{agg_ready\}\]$$/ { $$2 = sprintf("%.6f", $$2 + 0.005); shifted++ } { print } \
+	  END { exit shifted != 1 }' $(HANDOFF_DIR)/$(DESIGN)_func_ss_100C_1v60.sdc > $(HANDOFF_CASE_DIR)/shifted.sdc
+	CHECK_SDC=$(HANDOFF_CASE_DIR)/shifted.sdc $(call run-sdc-check,func,ss_100C_1v60,$(SIGNOFF_TIMING_DIR),$(HANDOFF_CASE_DIR)/shifted.log,$(HANDOFF_CASE_DIR)/shifted.tsv) || true
+	grep '^differs:\|^CHECK' $(HANDOFF_CASE_DIR)/shifted.log
+	grep -q '^CHECK FAIL' $(HANDOFF_CASE_DIR)/shifted.log
+	grep -q '^differs: setup agg_ready: \(4\.99\|5\.00\)[0-9] ps apart' $(HANDOFF_CASE_DIR)/shifted.log
