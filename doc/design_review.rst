@@ -469,7 +469,8 @@ power-01. The findings are given below.
      - Moderate
      - The layout runs time every gate enable. The engine's arrival stays
        gated if it meets setup with the 0.35 ns uncertainty at ss.
-     - Runs power-02 and power-03.
+     - Run signoff-07: the engine's arrival gates meet setup by 2.818 ns
+       at ss_100C_1v60, and every gate enable by 1.835 ns or more (done).
    * - P7
      - Each of the 768 tag-entry gates costs 16.05 uW of clock power, not
        the 13.4 uW of two free flip-flops, and port 0's saving with

@@ -479,22 +479,31 @@ Item                                             Revision A                Revis
 Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Sequence outcome, bit 34 lost, 33         Specification, 2.6 and
                                                                            repeated, 32 out of order                 16.4
 Reset after shift mode                           ``hresetn`` and ``rst_n`` ``rst_n`` alone serves                    Specification, 16.7
-Cells after synthesis                            72,802 (run route-08)     80,688 (run rev-b-02)                     Synthesis
-Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run rev-b-02)                     Synthesis
-Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       Below (run signoff-06)                    \-
+Clock gates on registers                         \-                        246 more, per copy, on counters and       Specification, 16.8
+                                                                           queue, arrival and holding registers
+Cells after synthesis                            72,802 (run route-08)     80,262 (run power-03)                     Synthesis
+Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run power-03)                     Synthesis
+Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       Below (runs signoff-07, -08, release-02)  \-
 ================================================ ========================= ========================================= ==========================
 
 Revision B needs its own timing models, because its logic and its layout
 differ from revision A's inside the same outline.
 
-Revision B's sign-off (run signoff-06) gave ``SIGNOFF PASS`` with these
-figures: setup +0.542 ns (func, ss_100C_1v60) and hold +0.061 ns
-(ff_n40C_1v95); recovery of the reset releases +1.073 ns at ss_100C_1v60;
-worst slew 0.553 ns and worst load 20.7 fF; IR drop 0.468% (8.42 mV) with the
-feed of section 3; 194.98 mW on the workload run. ``clk`` reaches the
-registers in 5.897 to 6.724 ns at ss_100C_1v60, 3.249 to 3.679 ns at
-tt_025C_1v80 and 2.132 to 2.396 ns at ff_n40C_1v95, the copies' means at
-most 0.244 ns apart; ``hclk`` in 5.685 to 5.763 ns at ss_100C_1v60. The eight
-scan chains hold 25,401 flip-flops (3,176 and 7 x 3,175) with 2 lockup
-latches. The frozen checks found no change in ports, pins, pin order or
-outline against revision A's routed layout.
+Revision B's layout of release 1.1 (``final.def`` ``195033e8a1c47cff``)
+passed the sign-off command's release bars in run release-02 (``SIGNOFF
+PASS``, 32 checks). Its figures, from runs signoff-07, signoff-08 and
+release-02 on that layout: setup +0.476 ns (func, ss_100C_1v60) and hold
++0.071 ns (ff_n40C_1v95); recovery of the reset releases +1.992 ns at ss_100C_1v60;
+IR drop 0.47% (8.42 mV) with the feed of section 3; 170.75 mW on the workload
+run, against 194.98 mW in release 1.0. The 246 clock gates of release 1.1
+stand in their copies' bands, each on its copy's tree, with enables that meet
+setup by 1.835 ns or more. ``clk`` reaches the registers in 5.096 to
+5.822 ns at ss_100C_1v60, 2.803 to 3.203 ns at tt_025C_1v80 and 1.859 to
+2.115 ns at ff_n40C_1v95, the copies' means at most 0.141 ns apart, and the
+SRAM clock pins lie 0.211 ns ahead of the registers' mean at ss_100C_1v60;
+``hclk`` reaches them in 4.980 to 5.095 ns at ss_100C_1v60. The eight scan
+chains hold 25,401 flip-flops (3,176 and 7 x 3,175) with 2 lockup latches,
+and in shift mode every clock gate is open. The frozen checks found no change
+in ports, pins, pin order or outline against revision A's routed layout. The
+timing models and abstract in ``views/revision_b`` were written from this
+layout and equal the rebuilt ones.

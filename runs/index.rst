@@ -50,6 +50,11 @@ release-01, A     routed, ECO    +0.024     0      +0.102     see record        
 release-01, B     routed, ECO    +0.205     0      +0.077     see record                  0      1,545,744 um2 (50.50 %)
 power-02          global route   -0.317     n/a    +0.103     stopped at the gate         n/a    n/a
 power-03          routed, ECO    +0.201     0      +0.088     12,036 entries              0      see record
+signoff-07, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
+signoff-07, B     routed, ECO    +0.201     0      +0.088     see record                  0      cut off, no verdict
+signoff-08, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
+release-02, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
+release-02, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -148,3 +153,16 @@ power-03 are the first layouts of revision B with the clock gates of release
 1.1 (specification, section 16.8). power-02 still gated the SRAM ports and
 stopped at the routing gate; power-03 is the reviewed plan, routed after the
 gate was set to -0.15 ns.
+
+signoff-07 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit ``c48b0d3``: revision A ``SIGNOFF PASS`` (30 checks) with release
+1.0's layout, and every own check passed on both revisions. Revision B's
+sign-off command, run by hand in the same checkout, had passed 23 checks
+with the layout of power-03 (setup +0.476 ns, hold +0.071 ns, 170.75 mW)
+when the machine was shut down, and gave no verdict. signoff-08 renewed
+revision B's recorded figures from the same layout with the checks that give
+them. release-02 is ``make release`` on a clean checkout, ended on commit
+``ec2b97b``: the release bars gave ``SIGNOFF PASS`` for revision A (31 checks) and
+revision B (32 checks), each recorded figure within its bound of
+``runs/signoff.csv``.
+Release 1.1 is commit ``ec2b97b``.

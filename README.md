@@ -38,7 +38,7 @@ release bars. Revision B's figures are given under Status.
 | SRAM area | >= 1,525,000 um2 | 1,525,700 um2 | sign-off goals, signoff-06 |
 | Copy separation | >= 10 um, one ion upsets one copy | 10.88 um, 7,888 triples; no clock cell serves two copies | copy-separation check, signoff-06 |
 | Static IR drop per rail, SRAM at 5 mW | <= 3% | 0.468% VDD (8.42 mV), 0.468% VSS (8.42 mV); estimate, typical SRAM view | sign-off ir, signoff-06 |
-| Workload power, revision B | <= 175 mW from release 1.1 (10% below release 1.0); aim 160 mW | release 1.0: 194.98 mW (signoff-06); release 1.1: see Status | sign-off power, tt_025C_1v80 |
+| Workload power, revision B | <= 175 mW from release 1.1 (10% below release 1.0); aim 160 mW | 194.98 mW before (release 1.0, signoff-06), 170.75 mW after (release 1.1, signoff-08 and release-02 on `ec2b97b`); target met, aim missed by 10.75 mW | sign-off power, tt_025C_1v80 |
 | Router DRC markers, antennas | 0 | 0 and 0 | sign-off routing and antenna, signoff-06 |
 | DRC, kit deck | clean | clean, 236 rules; density not checked, SRAM insides left to the kit | sign-off drc, signoff-06 |
 | LVS | clean | 10 of 10 items pass | sign-off lvs, signoff-06 |
@@ -47,7 +47,7 @@ release bars. Revision B's figures are given under Status.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-06 |
 | Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-06 |
 | Repeatable build | two builds equal | clean builds of `126436c` (signoff-05) and `f626ab7` (signoff-06) equal to the working build at the clock tree, routing and the ECO (`final.def` `9b692368`); revision B's `final.def` `9c004c78` equal too; two clean builds of `27c992a` equal (repeat-02) | signoff-06, repeat-02 |
-| CI time | < 20 min | 11 min 35 s on `126436c`, beside the clean sign-off's build | `.ci/run`, clean checkout, empty `HOME` |
+| CI time | < 20 min | 6 min 34 s on `ec2b97b` (release 1.1), beside release-02's revision A run; 13 min 52 s on `75e19d6` beside a layout build | `.ci/run`, clean checkout, empty `HOME` |
 
 ## Status
 
@@ -57,7 +57,7 @@ holds it; the project keeps no tags, since tags do not travel with the branch.
 | Release | Commit | Revisions and sign-off runs | What changed |
 |---|---|---|---|
 | 1.0 | `decb479` | A and B: signoff-06 (`make signoff`, clean checkout of `f626ab7`), `SIGNOFF PASS` with A 30 and B 31 checks, not counting the record check; release-01 (`make release`, clean checkout of `1a1e7d8`), `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included | First release of both revisions |
-| 1.1 | not yet made | A unchanged; B laid out again with per-copy clock gates (specification section 16.8) | Revision B's workload power lowered; hand-off SDC written from the final database |
+| 1.1 | `ec2b97b` | A unchanged (`final.def` `9b692368918fceb3` of release 1.0); B laid out again with per-copy clock gates (specification section 16.8, `final.def` `195033e8a1c47cff`). signoff-07 (`make signoff SIGNOFF_FLAGS=--record`, clean checkout of `c48b0d3`): A `SIGNOFF PASS` with 30 checks, not counting the record check; B cut off by a shutdown with 23 checks passed and none failed. signoff-08: B's recorded figures renewed. release-02 (`make release`, clean clone moved to `ec2b97b`): `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included | Revision B's workload power 194.98 to 170.75 mW; hand-off SPEF and SDC as sign-off makes them |
 
 Release 1.0 in detail:
 
@@ -76,10 +76,33 @@ Release 1.0 in detail:
 - The commits after `1a1e7d8` up to `decb479` change only records and
   documents.
 
-Release 1.1 is in progress. Its power analysis is run power-01, its plan is
-section 16.8 of the specification, reviewed in section 6 of the design
-review, and its layout runs are power-02 and power-03. `signoff/pending`
-lists what is open.
+Release 1.1 in detail:
+
+- Run power-01 gives where revision B's 194.98 mW went; section 16.8 of the
+  specification is the plan, reviewed in section 6 of the design review;
+  power-02 and power-03 are its layout runs.
+- Run signoff-07, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+  of `c48b0d3`, gave `SIGNOFF PASS` for revision A (30 checks, not counting
+  the record check; `final.def` `9b692368918fceb3`, release 1.0's layout), and
+  every own check passed on both revisions. Revision B's sign-off command,
+  started by hand in that checkout once revision A's DRC was over, had passed
+  23 checks (among them slack, power, ir, gatesim, mutants and frozen) when
+  the machine was shut down; exceptions, constrained, clocks, sdc, routing,
+  lvs, drc and goals were not judged there.
+- Run signoff-08 renewed revision B's figures in `runs/signoff.csv` from the
+  same layout (`final.def` `195033e8a1c47cff`), with the checks that give
+  them (`--only`, no sign-off).
+- Run release-02, `make release` on a clean clone (of `2c11712`, with an
+  empty build folder, moved to `ec2b97b`, whose change is records only),
+  built both layouts and ran `signoff run --release` on both configurations:
+  `SIGNOFF PASS` for revision A (31 checks) and revision B (32 checks), each
+  recorded figure within its bound of `runs/signoff.csv`. A first start was
+  stopped when the out-of-memory killer ended revision A's run (run record).
+  Revision B's own checks were run again beside it on the same layout and
+  passed.
+- The commits after `ec2b97b` change only records and documents.
+
+`signoff/pending` lists what is open: one surviving mutant in the new logic.
 
 What stays open is listed below under the known weaknesses: figures that
 rest on the SRAM's typical view, density (not checked, left to the chip),
@@ -89,28 +112,32 @@ A's AHB slave after shift mode.
 The hand-off files of each revision, written by `make handoff` (revision A
 in `build/handoff`, revision B in `build/b/handoff`): the GDS, the abstract
 LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist,
-the SPEF of each of those corners, and the SDC of the func and shift modes.
-The LEF and Liberty are committed in `views/revision_a` and
+and for each of those corners the SPEF and the SDC of the func and shift
+modes, both as sign-off makes them (integration notes, section 1). The LEF
+and Liberty are committed in `views/revision_a` and
 `views/revision_b`, and sign-off compares them with the rebuilt ones.
 
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
 `build/b`, laid out in revision A's outline, SRAM places, pins and power
-grid. Its figures in signoff-06:
+grid. Its figures in release 1.1 (runs signoff-08 and release-02):
 
-| Item | Revision B (signoff-06) |
+| Item | Revision B, release 1.1 |
 |---|---|
 | Frozen against revision A's routed layout | ports, pins, pin order, outline: 0 changes |
-| Setup / hold, worst | +0.542 ns (func, ss) / +0.061 ns (func and shift, ff) |
-| Utilization | 45.11% at the floorplan (own check, target 45.1%), 50.50% routed |
-| Cells | 80,688 synthesized, 25,401 flip-flops; 117,449 placed |
-| Copy separation | 10.88 um, 8,744 triples; no clock cell serves two copies |
-| `clk` insertion and skew, ss | 5.897 to 6.724 ns; copies' means 0.244 ns apart |
+| Setup / hold, worst | +0.476 ns (func, ss) / +0.071 ns (func and shift, ff) |
+| Utilization | 44.86% at the floorplan (own check, target 45.1%, passed), 50.43% routed |
+| Cells | 80,262 synthesized, 25,401 flip-flops; 117,612 placed |
+| Clock gates | 246 more per-copy gates on 5,292 flip-flops (specification section 16.8) |
+| Copy separation | 10.88 um, 8,826 triples; no clock cell serves two copies |
+| `clk` insertion and skew, ss | 5.096 to 5.822 ns; copies' means 0.141 ns apart |
 | Frame interval | 7.997 cycles |
-| Power, IR drop | 194.98 mW; 0.468% (8.42 mV), typical SRAM view |
+| Power, IR drop | 170.75 mW (194.98 mW in release 1.0); 0.47% (8.42 mV), typical SRAM view |
 | DRC, LVS, rebuilt views | clean (density not checked, SRAM insides left to the kit), 10 of 10, 4 of 4 |
-| Coverage, mutants | 99.35% lines, 98.78% branches; 26 of 30 and 19 of 20 |
+| Coverage, mutants | 99.36% lines, 98.81% branches; 26 of 30 and 18 of 20 |
 | Scan | 8 chains, 25,401 flops, 2 lockup latches |
+
+![Routed layout of revision B in release 1.1 (final.def 195033e8), drawn by make rev-b-routed-picture ROUTED_IMAGE=doc/layout_routed_b.png](doc/layout_routed_b.png)
 
 In signoff-05 revision B's routed netlist hung in the gate-level
 `core_reset` run: shift mode left the AHB slave idle with its request high,
@@ -161,6 +188,20 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
   flag high until those registers reload.
 - The lane logic forms one cloud at the middle of the die (layout picture),
   and the wire from the `clk` pin to the three root buffers is single.
+- Revision B's workload power is 170.75 mW in run power-03, within the
+  target of 175 mW but 10.75 mW over the aim of 160 mW. The SRAM ports are
+  still clocked on every edge, 20.1 mW of it on edges without an access: a
+  single gate on a port would keep its enable in a latch that is not
+  triplicated (design review, finding P1), and a port clock voted from three
+  per-copy gates is not built.
+- An upset of a gated register that comes less than the enable path's delay
+  before an edge is rewritten one edge later than in an ungated register
+  (specification section 16.8.1).
+- One mutant of revision B's draw survives in the vote of a gated register:
+  the locked testbench resets whole copies and never sets one copy of a bit
+  (`signoff/pending`).
+- The routing gate stands at -0.15 ns of setup on global routes: revision B's
+  layout read -0.129 ns there and +0.208 ns once extracted (run power-03).
 
 ## RTL freeze
 
@@ -216,8 +257,10 @@ and revision B is signed off last with its own checks, from
 `signoff/uplink_decoder_b.toml`. `make rev-b-TARGET` runs any target for
 revision B. `make handoff` writes the views for chip integration into
 `build/handoff` (`build/b/handoff` for revision B): GDS, abstract LEF, a
-Liberty view and the parasitics for each corner, netlist and the SDC of both
-modes. `make views` and `make rev-b-views` copy the abstract and the Liberty
+Liberty view, the parasitics and the SDC of both modes for each corner, and
+the netlist. `make handoff-sdc-check` times the hand-off netlist, SPEF and
+SDC alone in OpenSTA and holds every port's slack within 1 ps of sign-off's.
+`make views` and `make rev-b-views` copy the abstract and the Liberty
 views into `views/revision_a` and `views/revision_b`, where sign-off compares
 them with the ones that its own build writes.
 
