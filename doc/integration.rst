@@ -65,7 +65,10 @@ rev-b-handoff-sdc-check`` for revision B) reads only the hand-off netlist,
 SPEF and SDC with the kit's Liberty in a fresh OpenSTA session, for each mode
 and corner, and fails if the worst setup or hold slack of any port lies more
 than 1 ps from sign-off's. ``make handoff-sdc-check-case`` shows that an
-``agg_ready`` budget 5 ps longer fails it.
+``agg_ready`` budget 5 ps longer fails it. On release 1.1's layouts, against
+the timing of run release-02 (``SIGNOFF_TIMING_DIR`` set to that run's
+folder), every port of both revisions lay within 0.003 ps of sign-off's in
+all six mode and corner pairs, and the 5 ps case failed by 5.001 ps.
 
 The abstract LEF and the three timing models of each revision are committed
 under ``views/revision_a`` and ``views/revision_b`` by ``make views`` and

@@ -139,3 +139,28 @@ rev-b-reset-check`` on run signoff-08's build of the same layout (``final.def``
    CHECK PASS reset: 2 netlists, every control output known from reset assertion through 400 cycles after release
 
 (The figures in brackets are taken from the reports' other lines.)
+
+6. Hand-off constraints
+-----------------------
+
+After the release runs, the hand-off files of both revisions, written by the
+target in this checkout, were timed against the release runs' own timing:
+
+.. code-block:: text
+
+   make handoff-sdc-check SIGNOFF_TIMING_DIR=build/signoff-release/timing
+   make rev-b-handoff-sdc-check SIGNOFF_TIMING_DIR=build/b/signoff-release/timing
+   make rev-b-handoff-sdc-check-case SIGNOFF_TIMING_DIR=build/b/signoff-release/timing
+
+Each passed in all six mode and corner pairs, with every port's setup and
+hold slack within 0.003 ps of sign-off's (186 to 187 ports for setup, 192 to
+197 for hold), in 6 minutes for both side by side. Revision B's case with a
+5 ps longer ``agg_ready`` budget failed, 5.001 ps apart, as it must.
+
+.. code-block:: text
+
+   CHECK PASS handoff_sdc func ss_100C_1v60: setup 186 ports, largest 0.001 ps at hrdata[13]; hold 194 ports, largest 0.001 ps at agg_data[10]; 0 over 1.0 ps or unmatched
+   CHECK PASS handoff_sdc shift ss_100C_1v60: setup 186 ports, largest 0.003 ps at elink_data[10]; hold 195 ports, largest 0.001 ps at agg_data[10]; 0 over 1.0 ps or unmatched
+   CHECK FAIL handoff_sdc func ss_100C_1v60: setup 186 ports, largest 5.001 ps at agg_ready; hold 194 ports, largest 0.001 ps at agg_data[10]; 1 over 1.0 ps or unmatched
+
+(Revision B; the last line is the case with the shifted budget.)
