@@ -111,6 +111,14 @@ and 18 of 20 mutants caught. The frozen check found no change in ports,
 pins, pin order or outline against revision A's routed layout, and each of
 the recorded figures lies within its bound of ``runs/signoff.csv``.
 
+The mutants check names six survivors in revision B's draw: 4 (bit 9 of
+copy B stuck at 1 in the vote of a gated sequence counter), 7, 94 and 105
+(in the lane receiver's frame-sequence checking: bit 2 of ``run + 1`` stuck
+at 0 in ``run_raised``, ``gap_match`` inverted in ``run_added``, ``!clear``
+stuck at 1 in ``open_next``), 11 and 17 (revision A's settle counter and
+request synchronizer survivors). 4, 7, 94 and 105 are listed in
+``signoff/pending``, since the testbench is locked for this release.
+
 5. Own checks
 -------------
 

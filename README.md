@@ -102,7 +102,9 @@ Release 1.1 in detail:
   passed.
 - The commits after `ec2b97b` change only records and documents.
 
-`signoff/pending` lists what is open: one surviving mutant in the new logic.
+`signoff/pending` lists what is open: four surviving mutants of revision B
+(one in the new clock-gated logic, three in the frame-sequence checking),
+which the locked testbench cannot be extended to catch.
 
 What stays open is listed below under the known weaknesses: figures that
 rest on the SRAM's typical view, density (not checked, left to the chip),
@@ -164,7 +166,7 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
   section 16.7, run rev-b-02). Revision B clears such a request. No RTL case
   of the bench starts the slave in that state; only the gate-level
   `core_reset` run, after shift mode, reaches it.
-- Hold is left as routed by the ECO (+0.107 ns for revision A and +0.061 ns for revision B at sign-off, signoff-06).
+- Hold is left as routed by the ECO (+0.107 ns for revision A, signoff-06 and release-02, and +0.071 ns for revision B, release-02).
 - Three mutants survive, and none of them changes a port, so no run of the
   testbench can catch them. Written into a copy of the RTL, each passes every
   run.
@@ -197,9 +199,17 @@ Known weaknesses, found by reasoning or by the runs, and not mended:
 - An upset of a gated register that comes less than the enable path's delay
   before an edge is rewritten one edge later than in an ungated register
   (specification section 16.8.1).
-- One mutant of revision B's draw survives in the vote of a gated register:
-  the locked testbench resets whole copies and never sets one copy of a bit
-  (`signoff/pending`).
+- Six of the 30 mutants of revision B's draw survive (release-02). Two are
+  revision A's settle counter and request synchronizer survivors above. One
+  is in the vote of a gated register: the locked testbench resets whole
+  copies and never sets one copy of a bit. Three are in the frame-sequence
+  checking of the lane receiver: two change only whether a header is refused
+  while `SEQ_MISS_LIMIT` is set (after four or more headers out of sequence
+  in a row, or for any header out of sequence that is not a repeat), and one
+  opens a frame only when a lane is disabled in the very cycle that a header
+  is accepted. The testbench is locked for release 1.1, so the four are
+  listed in `signoff/pending`. Release 1.0's documents listed revision A's
+  survivors only, not revision B's four.
 - The routing gate stands at -0.15 ns of setup on global routes: revision B's
   layout read -0.129 ns there and +0.208 ns once extracted (run power-03).
 
