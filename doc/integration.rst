@@ -494,8 +494,9 @@ differ from revision A's inside the same outline.
 
 Revision B's layout of release 1.1 (``final.def`` ``195033e8a1c47cff``)
 passed the sign-off command's release bars in run release-02 (``SIGNOFF
-PASS``, 32 checks). Its figures, from runs signoff-07, signoff-08 and
-release-02 on that layout: setup +0.476 ns (func, ss_100C_1v60) and hold
+PASS``, 32 checks) and a whole run with ``--record`` in signoff-09
+(``SIGNOFF PASS``, 31 checks). Its figures, from runs signoff-07, signoff-08,
+release-02 and signoff-09 on that layout: setup +0.476 ns (func, ss_100C_1v60) and hold
 +0.071 ns (ff_n40C_1v95); recovery of the reset releases +1.992 ns at ss_100C_1v60;
 IR drop 0.47% (8.42 mV) with the feed of section 3; 170.75 mW on the workload
 run, against 194.98 mW in release 1.0. The 246 clock gates of release 1.1

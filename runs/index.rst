@@ -55,6 +55,7 @@ signoff-07, B     routed, ECO    +0.201     0      +0.088     see record        
 signoff-08, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
 release-02, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 release-02, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
+signoff-09, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -165,4 +166,7 @@ them. release-02 is ``make release`` on a clean checkout, ended on commit
 ``ec2b97b``: the release bars gave ``SIGNOFF PASS`` for revision A (31 checks) and
 revision B (32 checks), each recorded figure within its bound of
 ``runs/signoff.csv``.
+signoff-09 is revision B's part of ``make signoff SIGNOFF_FLAGS=--record``
+(``make rev-b-revision-signoff``) in release-02's checkout: ``SIGNOFF PASS``
+(31 checks) with the same figures, and every own check passed.
 Release 1.1 is commit ``ec2b97b``.

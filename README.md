@@ -57,7 +57,7 @@ holds it; the project keeps no tags, since tags do not travel with the branch.
 | Release | Commit | Revisions and sign-off runs | What changed |
 |---|---|---|---|
 | 1.0 | `decb479` | A and B: signoff-06 (`make signoff`, clean checkout of `f626ab7`), `SIGNOFF PASS` with A 30 and B 31 checks, not counting the record check; release-01 (`make release`, clean checkout of `1a1e7d8`), `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included | First release of both revisions |
-| 1.1 | `ec2b97b` | A unchanged (`final.def` `9b692368918fceb3` of release 1.0); B laid out again with per-copy clock gates (specification section 16.8, `final.def` `195033e8a1c47cff`). signoff-07 (`make signoff SIGNOFF_FLAGS=--record`, clean checkout of `c48b0d3`): A `SIGNOFF PASS` with 30 checks, not counting the record check; B cut off by a shutdown with 23 checks passed and none failed. signoff-08: B's recorded figures renewed. release-02 (`make release`, clean clone moved to `ec2b97b`): `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included | Revision B's workload power 194.98 to 170.75 mW; hand-off SPEF and SDC as sign-off makes them |
+| 1.1 | `ec2b97b` | A unchanged (`final.def` `9b692368918fceb3` of release 1.0); B laid out again with per-copy clock gates (specification section 16.8, `final.def` `195033e8a1c47cff`). signoff-07 (`make signoff SIGNOFF_FLAGS=--record`, clean checkout of `c48b0d3`): A `SIGNOFF PASS` with 30 checks, not counting the record check; B cut off by a shutdown with 23 checks passed and none failed. signoff-08: B's recorded figures renewed. release-02 (`make release`, clean clone moved to `ec2b97b`): `SIGNOFF PASS` under the release bars with A 31 and B 32 checks, the record check included. signoff-09 (B's part of `make signoff SIGNOFF_FLAGS=--record` in that checkout): B `SIGNOFF PASS` with 31 checks, not counting the record check, and B's own checks pass | Revision B's workload power 194.98 to 170.75 mW; hand-off SPEF and SDC as sign-off makes them |
 
 Release 1.0 in detail:
 
@@ -100,7 +100,13 @@ Release 1.1 in detail:
   stopped when the out-of-memory killer ended revision A's run (run record).
   Revision B's own checks were run again beside it on the same layout and
   passed.
-- The commits after `ec2b97b` change only records and documents.
+- Run signoff-09, `make rev-b-revision-signoff SIGNOFF_FLAGS=--record` (the
+  part of `make signoff` that signoff-07 lost) in release-02's checkout,
+  gave `SIGNOFF PASS` for revision B (31 checks, not counting the record
+  check), wrote the same figures to `runs/signoff.csv`, and every own check
+  of revision B passed.
+- The commits after `ec2b97b` change only records, documents and the
+  pending list (three more surviving mutants of revision B listed).
 
 `signoff/pending` lists what is open: four surviving mutants of revision B
 (one in the new clock-gated logic, three in the frame-sequence checking),
@@ -122,7 +128,7 @@ and Liberty are committed in `views/revision_a` and
 Revision B (frame-sequence checking, specification section 16) is a patch in
 `eco/` that `make rev-b-TARGET` applies to a copy of the sources in
 `build/b`, laid out in revision A's outline, SRAM places, pins and power
-grid. Its figures in release 1.1 (runs signoff-08 and release-02):
+grid. Its figures in release 1.1 (runs signoff-08, release-02 and signoff-09):
 
 | Item | Revision B, release 1.1 |
 |---|---|
