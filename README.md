@@ -47,7 +47,7 @@ release bars. Revision B's figures are given under Status.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | sign-off mutants, signoff-06 |
 | Routing layers | met1 to met4 | met1 to met4, nothing on met5 | sign-off routing, signoff-06 |
 | Repeatable build | two builds equal | clean builds of `126436c` (signoff-05) and `f626ab7` (signoff-06) equal to the working build at the clock tree, routing and the ECO (`final.def` `9b692368`); revision B's `final.def` `9c004c78` equal too; two clean builds of `27c992a` equal (repeat-02) | signoff-06, repeat-02 |
-| CI time | < 20 min | 6 min 34 s on `ec2b97b` (release 1.1), beside release-02's revision A run; 13 min 52 s on `75e19d6` beside a layout build | `.ci/run`, clean checkout, empty `HOME` |
+| CI time | < 20 min | 6 min 13 s on `2482665` (release 1.1 and its records), on an idle machine; 6 min 34 s on `ec2b97b` beside release-02; 13 min 52 s on `75e19d6` beside a layout build | `.ci/run`, clean checkout, empty `HOME` |
 
 ## Status
 
