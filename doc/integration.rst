@@ -19,11 +19,11 @@ signoff-05, ``make signoff`` from a clean checkout of commit ``126436c``, and
 its figures below come from that run unless marked. Runs signoff-06 and
 release-01 rebuilt the same routed layout of revision A from clean checkouts
 and gave ``SIGNOFF PASS`` again, release-01 under the release bars, for both
-revisions. Release 1.0 is commit ``decb479``; the release table of the
-README names each release by its commit.
+revisions. Each release is named by its commit (section 13).
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout, once its GDS is built.
+layout, once its GDS is built, and ``make rev-b-handoff`` writes revision B's
+into ``build/b/handoff``.
 
 =================================== ==================================================
 File                                Content
@@ -96,8 +96,11 @@ Committed views               equal to the rebuilt ones (4 of 4)
 2.1 Outline
 -----------
 
-The outline was frozen at RTL freeze and is shared by both revisions. Its
-figures are given below, in um from the die origin at (0, 0).
+The outline was frozen with the RTL at commit ``18c01d6``, from run
+place-06, and is shared by both revisions. The RTL changes made since, in
+commits ``9a43763`` and ``e1bfbc7``, are listed with their reasons in the
+specification, section 14.1, and left the outline and pins as they were.
+The outline's figures are given below, in um from the die origin at (0, 0).
 
 ==================== ============================================ ==========================
 Item                 Value                                        Source
@@ -511,3 +514,141 @@ and in shift mode every clock gate is open. The frozen checks found no change
 in ports, pins, pin order or outline against revision A's routed layout. The
 timing models and abstract in ``views/revision_b`` were written from this
 layout and equal the rebuilt ones.
+
+12 Known weaknesses and open items
+==================================
+
+The weaknesses below were found by reasoning or by the runs, and are not
+mended. Density (section 9) and the figures that rest on the SRAM's typical
+view (section 10) are left open as given there. What the sign-off leaves open
+stands in ``signoff/pending``.
+
+12.1 Timing and layout
+----------------------
+
+The router's timer reads the slew of some long resistive wires far below
+sign-off and OpenROAD on the same parasitics (0.37 against 0.85 ns in run
+route-10), and reads setup about 0.3 ns below sign-off on the slow corner's
+extraction. The ECO therefore takes the slews from OpenROAD's timer and
+mends only the pins over 95% of the limit. Mending with 10% in hand made the
+slews worse on a net near a full neighbourhood (run route-10, pass 12), so a
+new layout may need that share looked at again.
+
+Hold is left as the ECO routes it: +0.107 ns on revision A (runs signoff-06
+and release-02) and +0.071 ns on revision B (run release-02). The routing
+gate stands at -0.15 ns of setup on global routes, where revision B's layout
+read -0.129 ns before it read +0.208 ns extracted (run power-03).
+
+The lane logic forms one cloud at the middle of the die. The routed picture
+of revision A (``doc/layout_routed.png``) shows it on the layout of run
+route-10, pass 13, which signoff-05, signoff-06 and release-01 rebuilt equal
+from clean checkouts. The wire from the ``clk`` pin to the three root
+buffers is single (section 4).
+
+12.2 Redundancy
+---------------
+
+A tag entry is repaired only when the background rewrite reaches it, at most
+72 cycles later under the sustained four-lane workload, and a second upset in
+another copy of that entry within that time outvotes the good copy
+(specification, section 4.3). An upset in a frame buffer's port 1 capture
+registers keeps its mismatch flag high until those registers reload.
+
+In revision B, an upset of a gated register that comes less than the enable
+path's delay before an edge is rewritten one edge later than in an ungated
+register (specification, section 16.8.1, and design review, finding P2).
+
+Revision A's AHB slave holds a request that shift mode leaves high while it
+is idle, and its next read then waits for ever unless ``hresetn`` is pulsed
+as well (section 8). Revision B clears such a request. No RTL case of the
+testbench starts the slave in that state, and only the gate-level
+``core_reset`` run after shift mode reaches it (run rev-b-02).
+
+Revision B draws 170.75 mW on the workload (run power-03), within the target
+of 175 mW but 10.75 mW over the aim of 160 mW. The SRAM ports are still
+clocked on every edge, and 20.1 mW of that falls on edges without an access.
+A single gate on a port would keep its enable in a latch that is not
+triplicated (design review, finding P1), and a port clock voted from three
+per-copy gates has not been built.
+
+12.3 Surviving mutants
+----------------------
+
+Three mutants of revision A survive, and none of them changes a port, so no
+run of the testbench can catch them. Written into a copy of the RTL, each
+passed every run. They are given below.
+
+========================================== ====================================================
+Mutant                                     Reason that no run sees it
+========================================== ====================================================
+Bit 2 of the registers' settle counter     The count runs 0, 5, 2, 7, 4 and starts mismatch
+inverted ahead of its adder                counting on the same edge as before. Nothing else
+                                           reads it.
+Copy C of the request synchronizer stuck   Copies A and B differ from the request only towards
+at 0                                       1, after a reset of their own, so the vote never
+                                           changes. The synchronizer copies have no mismatch
+                                           flag.
+Copy C's first reset-synchronizer stage    Copy C leaves reset one edge early and is rewritten
+without reset                              from the vote on the next edge, and its mismatch
+                                           flags end inside the settle window.
+========================================== ====================================================
+
+Six of the 30 mutants of revision B's draw survive (run release-02). Two are
+the settle counter and request synchronizer survivors above. One is in the
+vote of a gated register, since the testbench resets whole copies and never
+sets one copy of a bit. Three are in the frame-sequence checking of the lane
+receiver. Two of those change only whether a header is refused while
+``SEQ_MISS_LIMIT`` is set (after four or more headers out of sequence in a
+row, or for any header out of sequence that is not a repeat), and one opens
+a frame only when a lane is disabled in the very cycle that a header is
+accepted. The testbench is locked for release 1.1, so these four stand in
+``signoff/pending``. Release 1.0's documents listed revision A's survivors
+only, and not the four of revision B.
+
+12.4 Testbench
+--------------
+
+The testbench bounds the tag rewrite from the ports with a margin of one
+cycle. A done write held back for up to 249 cycles raised the testbench's
+figure only to 73.
+
+13 Releases
+===========
+
+Each release is named by the commit that holds it, and the project keeps no
+tags (run release-01). Release 1.0 delivered both revisions. Release 1.1
+keeps revision A's layout of release 1.0 (``final.def``
+``9b692368918fceb3``) and lays out revision B again with the per-copy clock
+gates of the specification, section 16.8 (``final.def``
+``195033e8a1c47cff``). Run power-01 shows where revision B's 194.98 mW went,
+the plan was reviewed in section 6 of the design review, and runs power-02
+and power-03 are its layouts.
+
+The sign-off runs of each release are given below. Check counts leave out
+the record check wherever the run wrote the record.
+
+============ ======= ======================================== =============================================
+Run          Release Command and checkout                     Result
+============ ======= ======================================== =============================================
+signoff-06   1.0     ``make signoff`` from a clean checkout   ``SIGNOFF PASS`` for A (30 checks) and B (31),
+                     of ``f626ab7``                           every own check passed on both
+release-01   1.0     ``make release`` from a clean checkout   ``SIGNOFF PASS`` under the release bars for A
+                     of ``1a1e7d8``, the sources of           (31 checks) and B (32). The own checks were
+                     ``f626ab7``                              not run again, and rest on signoff-06.
+signoff-07   1.1     ``make signoff SIGNOFF_FLAGS=--record``  ``SIGNOFF PASS`` for A (30 checks). B was cut
+                     from a clean checkout of ``c48b0d3``     off by a shutdown with 23 checks passed and no
+                                                              verdict. Every own check passed on both.
+signoff-08   1.1     Checks that give B's recorded figures,   B's figures in ``runs/signoff.csv`` renewed
+                     with ``--only``                          from the same layout, no sign-off
+release-02   1.1     ``make release`` on a clean clone of     ``SIGNOFF PASS`` under the release bars for A
+                     ``2c11712``, moved to ``ec2b97b``        (31 checks) and B (32). B's own checks were
+                                                              run again beside it and passed.
+signoff-09   1.1     ``make rev-b-revision-signoff            ``SIGNOFF PASS`` for B (31 checks) with the
+                     SIGNOFF_FLAGS=--record`` in the          same figures, every own check of B passed
+                     checkout of release-02
+============ ======= ======================================== =============================================
+
+The commits after ``1a1e7d8`` up to release 1.0 change only records and
+documents. The commits after ``ec2b97b`` change only records, documents, the
+routed picture of revision B and the pending list, to which three surviving
+mutants of revision B were added.

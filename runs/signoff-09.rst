@@ -39,7 +39,7 @@ own checks of the layout.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS uplink_decoder_b: 31 passed; not applicable: levels, faults, record
 
-X
+(Excerpt: 14 of the 34 checks' lines. The other 18 checks passed too, and
 levels and faults were not applicable.) The figures equal signoff-08's and
 release-02's: setup +0.476 ns, hold +0.071 ns, 170.75 mW (goal 175 mW),
 80,262 synthesized cells, frame interval 7.997 cycles. ``runs/signoff.csv``
