@@ -72,6 +72,28 @@ set band_rows           6
 set free_rows           4
 set band_copies         {a b c}
 
+# ---------------------------------------------------------------- spare cells
+# Revision B only (SPARE_CELLS=1; specification, section 16.9). A grid of
+# sites, spare_columns across the core in every full band period clear of
+# the SRAMs, used where each copy has spare_min_flops registers within the
+# reach (half a column across, a period up and down). Each site holds one
+# group a copy, on row spare_band_row (from 0) of that copy's band. A group:
+# the logic below (master, count; the last one stands at the group's east
+# end), one scan flip-flop with reset, and two tie cells, one holding the
+# spare inputs and one free.
+set spare_cells         [setting SPARE_CELLS 0]
+set spare_columns       20
+set spare_band_row      2
+set spare_min_flops     20
+set spare_reach_x       126.0
+set spare_reach_y       81.6
+set spare_logic_mix     {
+  sky130_fd_sc_hd__nand2_2 1  sky130_fd_sc_hd__nor2_2  1  sky130_fd_sc_hd__nand4_1 1
+  sky130_fd_sc_hd__nor4_1  1  sky130_fd_sc_hd__a21o_2  2  sky130_fd_sc_hd__o21ai_2 1
+  sky130_fd_sc_hd__mux2_2  1  sky130_fd_sc_hd__inv_2   1  sky130_fd_sc_hd__buf_4   1
+}
+set spare_flop          sky130_fd_sc_hd__sdfrtp_2
+
 # ---------------------------------------------------------------- pins
 set pin_layer_vertical   met2
 set pin_layer_horizontal met3

@@ -23,6 +23,13 @@ set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 # the placement diverged. Repair follows on the spread placement.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# ---------------------------------------------------------------- spare cells
+# Revision B only; the spare flops join the chains below.
+if {$spare_cells} {
+  source $flow_dir/spares.tcl
+  puts "place: [group_copies] spare cells joined their copy's bands"
+}
+
 # ---------------------------------------------------------------- scan chains
 source $flow_dir/scan_stitch.tcl
 

@@ -2,13 +2,14 @@
 # ============================================================================
 # check_cases.sh : each layout check fails on its bad input
 # ============================================================================
-# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF [UTILIZATION]
+# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF [UTILIZATION [--spares]]
 set -u
 
 views=$1
 floorplan=$2
 placed=$3
 utilization=${4:-43}
+spares=${5:-}
 scripts=$(dirname "$0")
 root=$(cd "$scripts/.." && pwd)
 work=$(mktemp -d)
@@ -75,5 +76,19 @@ fi
 expect_failure utilization_off_target "FAIL  utilization  floorplan utilization [0-9.]* % (50 +- 0.5)" \
   python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
     --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" --utilization 50
+
+# spare cells: demanded of a layout without them, or one spare input untied
+if [[ $spares == --spares ]]; then
+  sed '0,/( spares\.[^ ]*\.nand2_2_0 A ) /s///' "$placed" > "$work/untied.def"
+  expect_failure spare_untied "FAIL  spares       spare inputs tied low, outputs open, flops clocked and reset with scan enabled (1 cells not)" \
+    python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$work/untied.def" --views "$views" \
+      --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" \
+      --utilization "$utilization" --spares
+else
+  expect_failure spares_missing "FAIL  spares       spare cells present" \
+    python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
+      --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" \
+      --utilization "$utilization" --spares
+fi
 
 exit $status

@@ -38,7 +38,7 @@ def read_settings(path):
     needed = ["target_utilization", "min_channel", "macro_halo_x", "macro_halo_y", "gcell_pitch",
               "sram_top_offset", "sram_top_offset_max", "band_rows", "free_rows",
               "pin_layer_vertical", "pin_layer_horizontal", "min_routing_layer", "max_routing_layer",
-              "min_clock_layer", "scan_chains"]
+              "min_clock_layer", "scan_chains", "spare_band_row"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise LayoutError(f"{path} lacks settings {missing}")
@@ -85,6 +85,103 @@ def check_utilization(findings, floorplan, placed, limits, target):
     placed_figures = utilization(placed)
     findings.expect(True, "utilization",
                     f"placed utilization {placed_figures['utilization']:.2f} %, row density {placed_figures['row_density']:.2f} %")
+
+
+SPARE = re.compile(r"^spares\.(s\d+)\.copy_([abc])\.(\w+)$")
+KIT_PREFIX = "sky130_fd_sc_hd__"
+
+
+def spare_mix(config_path):
+    """The cells of one spare group, by name suffix, from the flow's settings."""
+    with open(config_path) as handle:
+        text = handle.read()
+    match = re.search(r"^set spare_logic_mix\s+\{([^}]*)\}", text, re.M)
+    flop = re.search(r"^set spare_flop\s+(\S+)", text, re.M)
+    tie = re.search(r"^set tie_master\s+(\S+)", text, re.M)
+    if not (match and flop and tie):
+        raise LayoutError(f"{config_path} lacks the spare cell settings")
+    words = match.group(1).split()
+    cells = {}
+    for kind, count in zip(words[0::2], words[1::2]):
+        for index in range(int(count)):
+            cells[f"{kind.removeprefix(KIT_PREFIX)}_{index}"] = kind
+    cells[f"{flop.group(1).removeprefix(KIT_PREFIX)}_0"] = flop.group(1)
+    for use in ("tie", "free"):
+        cells[f"{tie.group(1).removeprefix(KIT_PREFIX)}_{use}"] = tie.group(1)
+    return cells
+
+
+def check_spares(findings, floorplan, placed, settings, mix, required):
+    """Spare groups of revision B: complete sites, fixed on their copy's band
+    row, inputs tied, flops clocked, reset and enabled for scan."""
+    spares = {n: c for n, c in placed.components.items() if n.startswith("spares.")}
+    if not required:
+        findings.expect(not spares, "spares", f"no spare cells in this revision ({len(spares)} found)")
+        return
+    if not findings.expect(bool(spares), "spares", "spare cells present"):
+        return
+    units = placed.units
+    core = placed.core()
+    row_height = round(placed.library.sites["unithd"][1] * units)
+    step = (int(settings["band_rows"]) + int(settings["free_rows"])) * row_height
+    period = 3 * step
+    band_row = int(settings["spare_band_row"])
+
+    sites = defaultdict(lambda: defaultdict(dict))
+    for name, component in spares.items():
+        match = SPARE.match(name)
+        if not findings.expect(match is not None, "spares", f"{name} named as a spare of a site and copy"):
+            continue
+        site, letter, cell = match.groups()
+        sites[site][letter][cell] = component
+
+    pins = defaultdict(dict)
+    for net, terminals in placed.nets.items():
+        for owner, pin in terminals:
+            if owner in spares:
+                pins[owner][pin] = net
+
+    bad_sites = bad_places = bad_ties = 0
+    area = 0.0
+    for site, copies in sites.items():
+        if sorted(copies) != ["a", "b", "c"]:
+            bad_sites += 1
+            continue
+        for letter, cells in copies.items():
+            if {c: cells[c].master for c in cells} != mix:
+                bad_sites += 1
+                continue
+            index = "abc".index(letter)
+            rows = {(c.y - core[1] - index * step - band_row * row_height) % period for c in cells.values()}
+            if rows != {0} or any(c.status != "FIXED" for c in cells.values()):
+                bad_places += 1
+            prefix = f"spares.{site}.copy_{letter}"
+            for cell, component in cells.items():
+                area += placed.library.macro(component.master).area()
+                connected = pins[component.name]
+                if cell.startswith("sdf"):
+                    # scan_en reaches SCE through its buffer tree (check_scan traces it)
+                    tied = connected.get("D") == f"{prefix}.tie_lo"
+                    tied = tied and all(connected.get(pin) not in (None, f"{prefix}.tie_lo") for pin in ("CLK", "RESET_B", "SCE"))
+                elif cell.endswith("_tie"):
+                    tied = connected == {"LO": f"{prefix}.tie_lo"}
+                elif cell.endswith("_free"):
+                    tied = not connected
+                else:
+                    macro = placed.library.macro(component.master)
+                    inputs = [p for p, d in macro.pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+                    tied = all(connected.get(pin) == f"{prefix}.tie_lo" for pin in inputs)
+                    tied = tied and not any(pin not in inputs for pin in connected)
+                if not tied:
+                    bad_ties += 1
+    findings.expect(bad_sites == 0, "spares", f"{len(sites)} sites, each with a full group for copies a, b and c ({bad_sites} not)")
+    findings.expect(bad_places == 0, "spares", f"every group fixed on row {band_row} of its copy's band ({bad_places} not)")
+    findings.expect(bad_ties == 0, "spares",
+                    f"spare inputs tied low, outputs open, flops clocked and reset with scan enabled ({bad_ties} cells not)")
+    figures = utilization(floorplan)
+    findings.expect(True, "spares",
+                    f"{len(spares)} spare cells, {area:.0f} um2: floorplan utilization {figures['utilization']:.2f} % "
+                    f"without them, {figures['utilization'] + 100.0 * area / figures['core']:.2f} % with them")
 
 
 def check_macros(findings, design, settings):
@@ -380,6 +477,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--utilization", type=float, required=True,
                         help="the revision's utilization at the floorplan, in percent")
+    parser.add_argument("--spares", action="store_true", help="the revision carries spare cells")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -403,6 +501,7 @@ def main():
         check_layers(findings, placed)
         check_bands(findings, placed, settings)
         check_scan(findings, placed, settings)
+        check_spares(findings, floorplan, placed, settings, spare_mix(args.config), args.spares)
     except (LayoutError, OSError, ValueError, IndexError, KeyError, StopIteration, tomllib.TOMLDecodeError) as error:
         print(f"CHECK FAIL floorplan: cannot run: {error}")
         return 1

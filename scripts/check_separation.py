@@ -287,13 +287,14 @@ def main():
         print(f"CHECK FAIL separation: cannot run: {error}")
         return 1
 
+    spare_triples = sum(1 for key in triples if key.startswith("spares."))
     counts = defaultdict(int)
     for letter in per_copy.values():
         counts[letter] += 1
     lines = [
         f"layout            {args.def_file}",
         f"minimum           {args.minimum:.2f} um",
-        f"triples           {len(triples)} ({len(incomplete)} incomplete)",
+        f"triples           {len(triples)} ({len(incomplete)} incomplete, {spare_triples} of spare cells)",
         f"per-copy cells    a {counts['a']}, b {counts['b']}, c {counts['c']} ({len(tree)} of them in reset trees)",
         f"closest triple    {worst_triple[0]:.2f} um ({worst_triple[1]})",
         f"closest copies    {worst_cell[0]:.2f} um ({worst_cell[1]} and {worst_cell[2]})",

@@ -15,11 +15,14 @@ def utilization(design):
     scale = design.units * design.units
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / scale
-    cells = taps = macros = fillers = 0.0
-    counts = {"cells": 0, "taps": 0, "macros": 0}
+    cells = taps = macros = fillers = spares = 0.0
+    counts = {"cells": 0, "taps": 0, "macros": 0, "spares": 0}
     for component in design.components.values():
         macro = design.library.macro(component.master)
         area = macro.area()
+        if component.name.startswith("spares."):
+            spares += area
+            counts["spares"] += 1
         if macro.cls.startswith("BLOCK"):
             macros += area
             counts["macros"] += 1
@@ -34,10 +37,11 @@ def utilization(design):
     if core_area <= 0 or counts["macros"] == 0:
         raise LayoutError(f"{design.path}: no core or no SRAM")
     return {
-        "cells": cells, "taps": taps, "macros": macros, "fillers": fillers,
+        "cells": cells, "taps": taps, "macros": macros, "fillers": fillers, "spares": spares,
         "core": core_area, "counts": counts,
         "utilization": 100.0 * (cells + taps + macros) / core_area,
         "row_density": 100.0 * (cells + taps) / (core_area - macros),
+        "without_spares": 100.0 * (cells - spares + taps + macros) / core_area,
     }
 
 
@@ -57,10 +61,12 @@ def main():
         print(f"CHECK FAIL utilization: cannot run: {error}")
         return 1
 
-    print(f"{'layout':<40} {'cells':>8} {'cell um2':>11} {'taps um2':>10} {'SRAM um2':>11} {'core um2':>11} {'util %':>7} {'rows %':>7}")
+    print(f"{'layout':<40} {'cells':>8} {'cell um2':>11} {'taps um2':>10} {'SRAM um2':>11} {'core um2':>11} {'util %':>7} {'rows %':>7}"
+          f" {'spares':>7} {'spare um2':>10} {'util % without':>15}")
     for path, figures in rows:
         print(f"{path:<40} {figures['counts']['cells']:>8} {figures['cells']:>11.0f} {figures['taps']:>10.0f} "
-              f"{figures['macros']:>11.0f} {figures['core']:>11.0f} {figures['utilization']:>7.2f} {figures['row_density']:>7.2f}")
+              f"{figures['macros']:>11.0f} {figures['core']:>11.0f} {figures['utilization']:>7.2f} {figures['row_density']:>7.2f}"
+              f" {figures['counts']['spares']:>7} {figures['spares']:>10.0f} {figures['without_spares']:>15.2f}")
     print("CHECK PASS utilization: report written")
     return 0
 
