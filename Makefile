@@ -37,10 +37,14 @@ MACRO_LEF := $(VIEWS_DIR)/$(MACRO).lef
 export NETLIST     = $(SYNTH_NETLIST)
 export SDC         = $(SYNTH_SDC)
 export RESULTS_DIR = $(LAYOUT_DIR)
+# Spare cells at the floorplan: revision B's make sets it (eco/revision_b.mk).
+SPARE_CELLS ?= 0
+export SPARE_CELLS
 
 include tools/tools.mk
 include flow/flow.mk
 include eco/revision_b.mk
+include eco/revision_b1.mk
 
 # ---------------------------------------------------------------- content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
@@ -100,6 +104,9 @@ PLACED_NET    := $(LAYOUT_DIR)/placed.v
 # The later stages' own scripts (flow.mk) feed only those stages.
 LAYOUT_FILES   = $(sort $(filter-out $(LATER_STAGE_FILES),$(wildcard flow/* scripts/*)) tools/tools.mk)
 
+# A metal revision (METAL_ECO_BASE set) keeps its base's floorplan and
+# placement, which the own checks read.
+ifeq ($(METAL_ECO_BASE),)
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(MACRO_LEF) $(MACRO_LIB) $(LAYOUT_FILES))
 
@@ -112,6 +119,12 @@ $(STAMPS)/place: $(FLOORPLAN_DEF) FORCE
 
 $(PLACED_DEF) $(PLACED_NET) &: $(STAMPS)/place
 	$(call run-router,flow/place.tcl,$(LAYOUT_DIR)/place.log)
+
+else
+$(FLOORPLAN_DEF) $(PLACED_DEF) &: $(METAL_ECO_BASE)/floorplan.def $(METAL_ECO_BASE)/placed.def
+	@mkdir -p $(LAYOUT_DIR)
+	cp $(METAL_ECO_BASE)/floorplan.def $(METAL_ECO_BASE)/placed.def $(METAL_ECO_BASE)/place.log $(LAYOUT_DIR)/
+endif
 
 .PHONY: floorplan place
 floorplan: $(FLOORPLAN_DEF)
@@ -181,35 +194,51 @@ $(BUILD)/early.passed: $(STAMPS)/early
 .PHONY: early signoff
 early: $(BUILD)/early.passed
 
-# Both revisions from a clean checkout. Revision A is built to the GDS, ECO
-# included, with its hand-off views; its sign-off and own checks then run
-# while revision B is built in revision A's floorplan, and revision B is
-# signed off last, since two whole sign-offs side by side don't fit in
-# memory. Each revision's own checks run whatever its verdict, and any
-# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-REV_B_BUILD_LOG = $(BUILD)/rev-b-build.log
+# The three levels from a clean checkout: revision A (its release 1.0
+# layout), revision B and revision B1 on B's routed layout. Revision A is
+# built with its hand-off views and signed off while B and then B1 are
+# built beside it. B and B1 are signed off after it, one at a time, since a
+# sign-off process needs most of the machine's memory (doc/integration.rst,
+# section on running sign-off). Each level's own checks run whatever its
+# verdict, and any failure fails the target. Every step's time and peak
+# memory go to $(MEMORY_LOG). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS   ?=
+REV_B_BUILD_LOG  = $(BUILD)/rev-b-build.log
+MEMORY_LOG       = $(BUILD)/memory.tsv
+MEASURE          = python3 scripts/peak_memory.py --log $(MEMORY_LOG) --label
 
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory handoff > $(BUILD)/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff.log; exit 1; }
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(MEMORY_LOG)
+	$(MEASURE) "A build" -- $(MAKE) --no-print-directory gds synth handoff > $(BUILD)/build.log 2>&1 \
+	  || { tail -40 $(BUILD)/build.log; exit 1; }
 	status=0; \
-	{ $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff > $(REV_B_BUILD_LOG) 2>&1; } & build_b=$$!; \
-	$(MAKE) --no-print-directory revision-signoff || status=1; \
+	{ $(MEASURE) "B build" -- $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff && \
+	  $(MEASURE) "B1 build" -- $(MAKE) --no-print-directory rev-b1-gds rev-b1-synth rev-b1-handoff; } \
+	  > $(REV_B_BUILD_LOG) 2>&1 & build_b=$$!; \
+	$(MEASURE) "A sign-off" -- $(MAKE) --no-print-directory revision-signoff || status=1; \
 	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
-	$(MAKE) --no-print-directory rev-b-revision-signoff || status=1; \
+	$(MEASURE) "B sign-off" -- $(MAKE) --no-print-directory rev-b-revision-signoff || status=1; \
+	$(MEASURE) "B1 sign-off" -- $(MAKE) --no-print-directory rev-b1-revision-signoff || status=1; \
+	cat $(MEMORY_LOG); \
 	exit $$status
 
-# Release 1.0: both revisions built as for make signoff, then the sign-off
-# command's release bars on each, one after the other. Each run has its own
-# folder (signoff-release under each revision's build folder).
+# The three levels built as for make signoff, then the sign-off command's
+# release bars on each, one after the other. Each run has its own folder
+# (signoff-release under each level's build folder).
 .PHONY: release revision-release
-release: $(FINAL_GDS) $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory handoff > $(BUILD)/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff.log; exit 1; }
+release:
+	@mkdir -p $(BUILD) && rm -f $(MEMORY_LOG)
+	$(MEASURE) "A build" -- $(MAKE) --no-print-directory gds synth handoff > $(BUILD)/build.log 2>&1 \
+	  || { tail -40 $(BUILD)/build.log; exit 1; }
 	status=0; \
-	{ $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff > $(REV_B_BUILD_LOG) 2>&1; } & build_b=$$!; \
-	$(MAKE) --no-print-directory revision-release || status=1; \
+	{ $(MEASURE) "B build" -- $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff && \
+	  $(MEASURE) "B1 build" -- $(MAKE) --no-print-directory rev-b1-gds rev-b1-synth rev-b1-handoff; } \
+	  > $(REV_B_BUILD_LOG) 2>&1 & build_b=$$!; \
+	$(MEASURE) "A release" -- $(MAKE) --no-print-directory revision-release || status=1; \
 	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
-	$(MAKE) --no-print-directory rev-b-revision-release || status=1; \
+	$(MEASURE) "B release" -- $(MAKE) --no-print-directory rev-b-revision-release || status=1; \
+	$(MEASURE) "B1 release" -- $(MAKE) --no-print-directory rev-b1-revision-release || status=1; \
+	cat $(MEMORY_LOG); \
 	exit $$status
 
 revision-release: $(FINAL_GDS) $(SYNTH_NETLIST)

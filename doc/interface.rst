@@ -202,6 +202,13 @@ Register                Behaviour
                         inverts one bit.
 ``MISMATCH[u]``         Counts the rising edges of unit u's vote-mismatch flag.
                         A disagreement that lasts counts once.
+``REVISION``            Revision B1 only, at ``0x01C``. Reads ``32'h0000_00B1``:
+                        BASE (bits 7:4) is ``4'hB`` and METAL (bits 3:0) is
+                        ``4'h1``, and bits 31:8 read 0. A write ends with OKAY
+                        and is ignored. In revisions A and B, ``0x01C`` is
+                        outside the map, so a read or a write ends with ERROR.
+                        Software tells the revisions apart by this read
+                        (specification, section 16.10.1).
 ======================  ========================================================
 
 5.3 Counters

@@ -456,9 +456,11 @@ while it crosses to the core domain.
 
 The register map is given below. Counters are 16 bits wide, read in bits 15
 to 0, and stop at ``16'hFFFF``. Revision B adds the field and the counters
-marked for it. In revision A, bits 15 to 12 of ``LOCK_CFG`` read 0 and the
-addresses from ``0x300`` are outside the map. Every address not listed, such as
-``0x21C + 32n`` and ``0x30C + 16n``, is outside the map (section 10.1).
+marked for it, and revision B1 adds ``REVISION``. In revision A, bits 15 to
+12 of ``LOCK_CFG`` read 0 and the addresses from ``0x300`` are outside the
+map. In revisions A and B, ``0x01C`` is outside the map. Every address not
+listed, such as ``0x21C + 32n`` and ``0x30C + 16n``, is outside the map
+(section 10.1).
 
 ================ ========================= ====== =====================================================
 Address          Name                      Access Fields
@@ -474,6 +476,7 @@ Address          Name                      Access Fields
 ``0x014``        ``INJECT_RESET``          RW     [4:0] UNIT, [6:5] COPY, [31] FIRE (reads 0)
 ``0x018``        ``INJECT_SRAM``           RW     [1:0] LANE, [6:2] BIT0, [11:7] BIT1, [12] TWO_BITS,
                                                   [31] ARM
+``0x01C``        ``REVISION``              RO     [7:4] BASE, [3:0] METAL (revision B1, section 16.10)
 ``0x100 + 4u``   ``MISMATCH[u]``           RO     Vote-mismatch count of unit u, u = 0 to 21
 ``0x200 + 32n``  ``FRAMES_RECEIVED[n]``    RO     Frames of lane n accepted
 ``0x204 + 32n``  ``FRAMES_DROPPED[n]``     RO     Frames of lane n dropped for want of a slot
@@ -1000,6 +1003,185 @@ sections 10 and 16, so the testbench runs unchanged. The frame interval stays
 at 8 cycles or less, the tag rewrite bound of section 4.3 and every sign-off
 limit hold, and setup is met at ss with the 0.35 ns uncertainty, aiming at
 0.25 ns in hand.
+
+16.9 Spare cells
+----------------
+
+The chip's base layers are taken from revision B. From then on a change to
+the block must be made in the metal layers alone, so revision B carries
+spare cells that such a change can be built from. Everything else of
+revision B stays as released in 1.1: RTL, outline, pins and their order, SRAM
+places, power grid, clock gates, register map and every limit. The spares
+are placed at the floorplan, with the taps, by ``flow/spares.tcl``, and
+revision A has none.
+
+16.9.1 Size of change
+^^^^^^^^^^^^^^^^^^^^^
+
+The pool is sized for two changes. The first is the ``REVISION`` register of
+revision B1 (section 16.10), built once for each copy of the response
+register. Each copy needs the cells below. The decoder stands by the voters
+of the address and the request, and a buffer drives its hit across to the
+value gates, which stand by the response flops.
+
+======================================  ===============================================
+Function                                Cells
+======================================  ===============================================
+Word address 7 and the request's edge   2 nor4, 1 nand4, 1 nand2, 1 nor2
+Hit to the value gates                  1 buf_4
+Value into data bits 7 to 0             8 of the 6 a21o and 3 mux2 of three groups,
+                                        3 tie cells
+ERROR cleared for the hit               1 inv, 1 nor2
+======================================  ===============================================
+
+The second is a logic repair inside one unit: a changed condition of about
+ten gates and up to two new voted registers of one bit. A voted register
+takes one spare flop from each copy's group of one site, a voter of three
+gates (nand2, o21ai, nand2), a mismatch flag of four (nand4, nor4, inv,
+nor2) and an a21o that ORs the flag into the unit's flag register, so the
+repair needs about 26 gates. Two limits apply. The spare flop resets to 0,
+so a register that resets to 1 takes an inverter ahead of its D and one
+after its Q in each copy. The spare flops are clocked by ``clk``, so a
+register of the ``hclk`` domain (the AHB slave) cannot be added in metal.
+
+16.9.2 Groups and mix
+^^^^^^^^^^^^^^^^^^^^^
+
+Spares stand in groups, one group for each copy at each site. The group of
+copy A lies on the third row of an A band, and those of B and C on the
+third rows of the B and C bands of the same period, so logic built from one
+copy's group stays with that copy, and a voted flop built from one site's
+three spare flops keeps its copies a free strip (10.88 um) apart. The cells
+of a group are placed side by side, fixed, and are given below.
+
+===========================  =====  =========  ==============================================
+Cell                         Count  Area um2   Use
+===========================  =====  =========  ==============================================
+``nand2_2``                  1      6.26       logic, voters
+``nor2_2``                   1      6.26       logic
+``nand4_1``                  1      6.26       decoders
+``nor4_1``                   1      6.26       decoders
+``a21o_2``                   2      17.52      AND-OR into an existing path
+``o21ai_2``                  1      8.76       logic, voters
+``mux2_2``                   1      11.26      selection
+``inv_2``                    1      3.75       inversion
+``buf_4``                    1      7.51       driving a long or heavy net
+``sdfrtp_2``                 1      32.53      register with reset and scan
+``conb_1``                   2      7.51       constants: one holds the spare inputs, one free
+Total                        13     113.86
+===========================  =====  =========  ==============================================
+
+A tie cell keeps one free site on each side, and neither tie cell stands at
+an end of a group, because ``conb_1`` beside some cells breaks the kit's
+npc.2 rule.
+
+16.9.3 Places and count
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Sites stand on a grid of 20 columns, 251 um apart, in every full band period
+(81.6 um). In the periods that the SRAM row takes, a further site stands in
+each channel between SRAMs and in each end strip beside the row. A site is
+left out where any of its groups would meet an SRAM or its halo, and where
+a copy has fewer than 20 registers placed within 126 um across and one
+period up or down. Spares in the empty corners of the strip would serve no
+change, and they stretched every copy's clock tree to them (run spares-02).
+The table below gives the pool of run spares-05.
+
+=========================================  ============================
+Item                                       Value
+=========================================  ============================
+Sites                                      125 (112 on SRAMs, 117 empty)
+Groups                                     375
+Cells                                      4,875 (375 flip-flops, 750 tie cells)
+Area                                       42,697 um2
+Utilization at the floorplan, spares out   44.86%
+Utilization at the floorplan, spares in    45.55%
+=========================================  ============================
+
+Measured along the axes, half the registers have a group of their copy
+within 71 um, 95% within 130 um and 99% within 197 um (run spares-05). The
+146 registers farther than 250 um stand mostly in the AHB slave along the
+west edge, up to 1.1 mm from a group. A change of the size of the
+``REVISION`` register takes five groups of each copy (section 16.10.2).
+
+16.9.4 Connections
+^^^^^^^^^^^^^^^^^^
+
+Every spare input is tied. The first tie cell of a group drives LO onto every
+logic input and the flop's D. Logic outputs are left open. The second tie
+cell is free for constants of a metal revision, and a constant is changed
+by moving its input from one output of that cell to the other.
+
+A spare flop is clocked from ``clk`` and takes the reset net of the nearest
+register of its copy that is clocked from ``clk`` and is no synchronizer
+stage, so the tree builder takes it as a sink of that copy's clock tree
+(section 15) and it leaves reset at 0. Its scan enable is ``scan_en``, and the chain stitching
+puts it into a chain of its copy by location, so the eight chains hold
+25,776 flops (run spares-05). Once used, only its D is
+moved onto the new logic in metal. It stays on its trees and in its chain,
+so the clock tree, the reset trees and the chains do not change.
+
+16.9.5 Checks
+^^^^^^^^^^^^^
+
+The spares carry the copy letter in their names
+(``spares.sNN.copy_X.CELL_K``), so the floorplan, separation, utilization
+and scan checks count them with their copy. The floorplan check also holds
+every site to a full group for each copy, fixed on its band row, with its
+inputs tied and its flop clocked, reset and enabled for scan. The
+separation check holds each site's three groups as triples, and the scan
+check shifts through the spare flops. The sign-off items that the spares
+need are listed in revision B's sign-off configuration, each with its
+reason.
+
+16.10 Revision B1
+-----------------
+
+Revision B1 is a metal revision of revision B. It adds the read-only
+``REVISION`` register, so that software can tell the revisions apart. The
+change is made by the metal-only stage on revision B's routed database,
+rather than in the base layers, so that the stage is proven on a change
+that ships before the base layers are handed over. B1 is the revision for
+the chip.
+
+16.10.1 REVISION register
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``REVISION`` stands at ``0x01C`` and is read-only. Its fields are given
+below. In revisions A and B the address stays outside the map, and a read or
+a write ends with an ERROR response (section 10.1).
+
+=======  ======  ======================================  ===========
+Bits     Name    Content                                 B1 value
+=======  ======  ======================================  ===========
+31:8     \-      Reserved, read 0                        0
+7:4      BASE    Revision of the base layers, B = 0xB    ``4'hB``
+3:0      METAL   Metal revision on that base             ``4'h1``
+=======  ======  ======================================  ===========
+
+A read returns ``32'h0000_00B1``. A write completes with OKAY and changes
+nothing. Each bit of BASE and METAL is set by a tie cell, so a later metal
+revision changes the value in metal alone.
+
+16.10.2 Metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL change is ``eco/revision_b1.patch``. The stage ``flow/metal_eco.tcl``
+builds the same function on revision B's routed database for each copy of
+the response register from that copy's spares, as section 16.9.1 gives it:
+the decoder from the two unused groups nearest the voters, and the value
+and ERROR gates from the three unused groups nearest the copy's response
+flops. The voted address, request and request-seen signals feed each copy's
+decoder. Each value bit takes the a21o or mux2 that adds the least wire
+between its data driver and its flop, and its constant from the free tie
+cell of that gate's group. Where a hold buffer drove the flop's D alone,
+the value gate takes the buffer's input instead and the buffer's output is
+left open, since the gate delays the data as much. No cell is added,
+removed or moved, and only the changed nets are routed again.
+
+Sign-off of B1 holds ports, pins, pin order, outline, base layers and clock
+tree frozen against revision B's routed layout, and proves B1's routed
+netlist equal to B1's RTL.
 
 17 Verification
 ===============

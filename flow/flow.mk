@@ -33,13 +33,14 @@ layout-picture: $(LAYOUT_DIR)/placed.def
 layout-checks: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
 	  --views $(LAYOUT_VIEWS) --config flow/config.tcl --limits $(LIMITS) \
-	  --utilization $(FLOORPLAN_UTILIZATION)
+	  --utilization $(FLOORPLAN_UTILIZATION) $(if $(filter 1,$(SPARE_CELLS)),--spares)
 	python3 scripts/check_separation.py $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS) \
 	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 check-cases: $(LAYOUT_DIR)/placed.def
-	scripts/check_cases.sh $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def $(FLOORPLAN_UTILIZATION)
+	scripts/check_cases.sh $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def $(FLOORPLAN_UTILIZATION) \
+	  $(if $(filter 1,$(SPARE_CELLS)),--spares)
 
 # ---------------------------------------------------------------- outline freeze
 # At RTL freeze the outline sized from the netlist becomes the fixed one.
@@ -50,7 +51,7 @@ freeze-outline: $(LAYOUT_DIR)/floorplan.def
 # ---------------------------------------------------------------- clock tree, routing and ECO
 # Each stage starts from the database of the one before and writes its own
 # database and DEF, so it can be run again alone.
-LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py \
+LATER_STAGE_FILES := flow/cts.tcl flow/route.tcl flow/eco.tcl flow/metal_eco.tcl scripts/clock_report.tcl scripts/def_to_gds.py \
   flow/handoff_spef.tcl flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
 CTS_FILES   := flow/cts.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/hooks/clock_tree.tcl
 ROUTE_FILES := flow/route.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
@@ -73,12 +74,26 @@ $(STAMPS)/route: $(CTS_DEF) FORCE
 $(ROUTED_DEF) $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.v &: $(STAMPS)/route
 	$(call run-router,flow/route.tcl,$(LAYOUT_DIR)/route.log)
 
+# A metal revision's final layout comes from its base's, by the metal-only
+# stage, in place of the ECO stage below.
+METAL_ECO_FILES := flow/metal_eco.tcl flow/config.tcl flow/copies.tcl scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
+
+ifeq ($(METAL_ECO_BASE),)
 # The ECO stage edits the routed database and routes only the nets it touched.
 $(STAMPS)/eco: $(ROUTED_DEF) FORCE
 	$(call stamp,$(ROUTED_DEF) $(ECO_FILES))
 
 $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/eco
 	$(call run-router,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+
+else
+$(STAMPS)/metal-eco: FORCE
+	$(call stamp,$(METAL_ECO_BASE)/final.def $(METAL_ECO_FILES))
+
+$(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/metal-eco
+	@mkdir -p $(LAYOUT_DIR)
+	$(call run-router,flow/metal_eco.tcl,$(LAYOUT_DIR)/metal_eco.log)
+endif
 
 .PHONY: cts route eco
 cts: $(CTS_DEF)

@@ -1,0 +1,43 @@
+Revision B1 of uplink_decoder, release 1.2: the read-only REVISION register
+at 0x01C (specification, section 16.10). eco/revision_b1.mk applies this
+patch with patch -p1 after revision_b.patch and revision_b_power.patch. The
+layout takes it as a metal-only change on revision B's spare cells.
+--- a/rtl/uld_pkg.sv
++++ b/rtl/uld_pkg.sv
+@@ -17,6 +17,9 @@
+   localparam logic [15:0] SYNC_PATTERN   = 16'hEB90;
+   localparam logic [14:0] SCRAMBLER_SEED = 15'h7FFF;
+   localparam logic [31:0] ID_VALUE       = 32'h554C_4441;
++  // Each bit of REVISION is a tie cell of the layout, changed in metal alone
++  localparam logic [3:0]  REVISION_BASE  = 4'hB;
++  localparam logic [3:0]  REVISION_METAL = 4'h1;
+ 
+   // ---------------------------------------------------------------- redundancy units
+   localparam int UNIT_LANE_RX      = 0;
+--- a/rtl/uld_regs.sv
++++ b/rtl/uld_regs.sv
+@@ -54,6 +54,7 @@
+   localparam logic [2:0] WORD_COUNTER_CLEAR = 3'd4;
+   localparam logic [2:0] WORD_INJECT_RESET  = 3'd5;
+   localparam logic [2:0] WORD_INJECT_SRAM   = 3'd6;
++  localparam logic [2:0] WORD_REVISION      = 3'd7;
+ 
+   localparam int LANE_COUNTERS     = 7;
+   localparam int SEQUENCE_COUNTERS = 3;
+@@ -262,7 +263,7 @@
+   logic       write_access;
+ 
+   assign word         = request_address[2:0];
+-  assign low_hit      = (request_address[9:3] == 7'd0) && (word != 3'd7);
++  assign low_hit      = (request_address[9:3] == 7'd0);
+   assign mismatch_hit = (request_address[9:5] == 5'b00010) && (request_address[4:0] < 5'(UNITS));
+   assign lane_hit     = (request_address[9:5] == 5'b00100) && (word != 3'd7);
+   assign sequence_hit = (request_address[9:4] == 6'b001100) && (request_address[1:0] != 2'd3);
+@@ -588,6 +589,7 @@
+       WORD_STATUS:       low_word = {23'd0, uncorrectable, buffer_ready_seen, lane_locked_seen};
+       WORD_INJECT_RESET: low_word = {25'd0, inject_target};
+       WORD_INJECT_SRAM:  low_word = {|arm, 18'd0, inject_sram};
++      WORD_REVISION:     low_word = {24'd0, REVISION_BASE, REVISION_METAL};
+       default:           low_word = 32'd0;
+     endcase
+   end
