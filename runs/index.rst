@@ -56,6 +56,13 @@ signoff-08, B     routed, ECO    +0.201     0      +0.088     see record        
 release-02, A     routed, ECO    +0.024     0      +0.102     see record                  0      1,422,748 um2 (48.53 %)
 release-02, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
 signoff-09, B     routed, ECO    +0.201     0      +0.088     see record                  0      1,541,575 um2 (50.43 %)
+spares-01         placed         n/a        n/a    n/a        n/a                         n/a    stopped, tie padding
+spares-02         global route   -0.469     -9.84  +0.086     11,316 edges                n/a    stopped at the gate
+spares-03         clock tree     n/a        n/a    n/a        n/a                         n/a    stopped, see spares-02
+spares-04         global route   -6.064     n/a    -1.070     not counted                 n/a    stopped, recovery
+spares-05         routed, ECO    +0.083     0      +0.100     see record                  0      see record
+metal-01, pass 1  metal ECO      -0.615     n/a    +0.100     n/a                         0      as spares-05
+metal-01, pass 4  metal ECO      +0.083     0      +0.100     n/a                         0      as spares-05
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -170,3 +177,11 @@ signoff-09 is revision B's part of ``make signoff SIGNOFF_FLAGS=--record``
 (``make rev-b-revision-signoff``) in release-02's checkout: ``SIGNOFF PASS``
 (31 checks) with the same figures, and every own check passed.
 Release 1.1 is commit ``ec2b97b``.
+
+spares-01 to spares-05 build revision B with the spare cells of release 1.2
+(specification, section 16.9): the first four stopped on a tie cell's
+padding, on clock trees stretched to spares in the empty corners, at the
+clock tree by hand, and on a spare flop reset from the AHB side. spares-05
+is revision B's layout of release 1.2. metal-01 builds revision B1 on it by
+the metal-only stage, in four passes from the same start, and its last pass
+keeps revision B's slack.
