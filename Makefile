@@ -176,7 +176,7 @@ $(BUILD)/bench.passed: $(STAMPS)/bench
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 	touch $@
 
-# The design and bench checks alone, as CI runs them for revision B.
+# The design and bench checks alone, as CI runs them for revisions B and B1.
 $(BUILD)/design-bench.passed: $(STAMPS)/bench
 	signoff run $(SIGNOFF) --only design,bench --out $(BUILD)/signoff-design-bench
 	touch $@
@@ -325,7 +325,7 @@ ci-checks-serial:
 	$(MAKE) --no-print-directory -j 1 ci-checks
 
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-flow rev-b-design-bench
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-flow rev-b-design-bench rev-b1-design-bench
 
 # ---------------------------------------------------------------- housekeeping
 .PHONY: clean
