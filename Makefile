@@ -309,6 +309,12 @@ netlist-check-cases:
 	tail -1 $(RESET_WORK)/unreset.log
 	grep -q '^CHECK FAIL reset: .*agg_valid' $(RESET_WORK)/unreset.log
 
+# ---------------------------------------------------------------- single-copy upsets
+# The RTL-only run that forces named copies (specification, section 17).
+.PHONY: copy-upsets
+copy-upsets:
+	scripts/copy_upsets.sh $(DESIGN_JSON) $(BUILD)/copy_upsets
+
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci ci-bench ci-flow ci-checks ci-checks-serial
 ci-bench: $(BUILD)/bench.passed

@@ -429,7 +429,21 @@ power-01. The findings are given below.
      - Moderate
      - Section 16.8.1 gives the bound: the next edge, or the one after for
        an upset within the enable path's delay of the edge.
-     - Specification section 16.8.1.
+     - The ordinary repair: run test=inject_reset of revision B resets each
+       copy of every unit in traffic, the gated units included, expects one
+       count for each upset and reads every lane and mismatch counter back
+       (done, on the RTL and on the synthesized and routed netlists, bench
+       and gatesim checks of runs release-02 and signoff-09). The late
+       upset is reached by no test. An injection asserts its copy's reset
+       from a register clocked by ``clk``, so the disagreement always
+       starts just after an edge, and every simulation, the sign-off's
+       gate-level runs included, runs without cell and wire delays. The
+       RTL-only run test=copy_upsets sets and clears single bits of single
+       copies of two gated counters just after an edge, while they hold,
+       and expects the vote to hide each and the mismatch counter to count
+       it (``make copy-upsets`` and ``make rev-b-copy-upsets``, done). The
+       enable path itself is timed by sign-off, and every gate enable meets
+       setup by 1.835 ns or more (run signoff-07).
    * - P3
      - A latch upset that opens a gate in the high phase of ``clk`` clocks
        that copy in mid-cycle, and it can take an input that already holds
@@ -438,7 +452,15 @@ power-01. The findings are given below.
      - The text now says that the copy may take the next value early, that
        the next edge rewrites it from the vote, and that the flag may count
        one.
-     - Specification section 16.8.1.
+     - No test reaches the latch upset. The latch lies inside the kit's
+       clock gate cell, which has no reset or set input, and neither
+       injection register reaches it, so no run of the RTL or of a netlist
+       opens one copy's gate while the enable is low. The RTL-only run
+       test=copy_upsets forces register copies, not the latch, and no case
+       that forces the latch of one copy's gate was tried. Only the repair
+       that follows is exercised, by runs test=inject_reset and
+       test=copy_upsets under P2, where one disagreeing copy of a gated
+       register is rewritten from the vote and counted once.
    * - P4
      - With a port gate, a port stops with its last request still
        registered, so "the macro sees the same accesses" was not shown for
@@ -457,8 +479,9 @@ power-01. The findings are given below.
        synthesized netlist reads all three copies, the clear and the event.
        The drop is spread over units that have no gate (lane receivers 132
        cells, readout 414). The equivalence proof holds each gated copy's
-       input to the RTL, which holds the vote. The locked testbench has no
-       case that upsets one copy while its enable is low.
+       input to the RTL, which holds the vote. The RTL-only run
+       test=copy_upsets upsets one copy of two gated counters while their
+       enables are low, and the vote hides each upset.
      - Sign-off equivalence of revision B; the cone was read once, in run
        power-02.
    * - P6

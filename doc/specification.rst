@@ -225,6 +225,16 @@ clocks, so every frame that the lane has already accepted is still decoded,
 corrected and sent in order. When the lane is enabled again, every register of
 its receiver is reloaded and the lane starts in HUNT.
 
+A frame is opened at the end of the cycle in which the receiver accepts it,
+which for a header in LOCKED is the cycle of its counter byte. A lane that is
+disabled in that very cycle opens no frame. The frame takes no slot, is counted
+in neither ``FRAMES_RECEIVED`` nor ``FRAMES_DROPPED`` and is not delivered, and
+in revision B its header is not checked, so no sequence counter counts it
+either. A lane disabled one cycle later opens the frame and abandons it, and
+``FRAMES_RECEIVED`` includes it (section 10.2). In the same way, a loss of lock
+is counted in ``SYNC_LOSSES`` only if the lane is still enabled in the cycle of
+the header position that decides it.
+
 4 Frame buffer
 ==============
 
@@ -1213,11 +1223,17 @@ core_reset      A core reset alone in traffic, with an access in the first
 ahb_reset       An AHB reset alone in traffic, at swept offsets from a
                 write's launch, with an access in the first cycle after it
 lanes           Disabled lanes, including a lane disabled with about 20
-                ready frames during a stall, and enabling again
+                ready frames during a stall, and enabling again. Three
+                lanes disabled by one write, swept a cycle at a time
+                across the cycle in which they accept their last frame,
+                while a fourth lane, one cycle behind, loses its lock.
+                Each last frame is counted, and in revision B checked,
+                exactly when that loss is (section 3.3)
 inject_reset    Reset injection into every unit and copy
 inject_sram     SRAM upsets of one and two bits, the scrubber, and a stale
                 double error in a freed slot that a new frame reuses
 sequence        Revision B, the cases listed below
+copy_upsets     Upsets of single copies, on the RTL only (below)
 =============== ==========================================================
 
 The cases of the sequence run are given below. Unless a case sets them,
@@ -1290,7 +1306,44 @@ clear           After misses in every lane, ``COUNTER_CLEAR`` bit 0 leaves
                 writes of ``0x30C + 16n`` end with ERROR and change
                 nothing, and ``LOCK_CFG`` bits 15 to 12 read back as
                 written.
+long_runs       On every lane, ``SEQ_MISS_LIMIT`` 4 with four repeated
+                headers in a row, then ``SEQ_MISS_LIMIT`` 5 with five
+                lost and out-of-order headers in a row, none of them a
+                repeat. The last header of each run is refused and counts
+                in its sequence counter and ``SYNC_LOSSES``, and the lane
+                locks again on the two headers after it.
 =============== ==========================================================
+
+The copy_upsets run sets or clears one bit of one copy of a register by a
+force on that copy's name. A netlist holds no such names, so the run is built
+on the RTL alone, with the define ``ULD_COPY_UPSETS``, and is not among the
+runs that sign-off takes for the bench, gate-level simulation, coverage and
+mutants. Each upset is forced just after a ``clk`` edge and released before
+the next, and the copy keeps its value until the next edge loads it again. The
+cases are listed below.
+
+==================== =====================================================
+Case                 Stimulus and expected result
+==================== =====================================================
+counter upsets       Bit 9 set and bit 0 cleared in each copy of
+                     ``FRAMES_RECEIVED[0]`` and, in revision B, of
+                     ``SEQ_LOST[0]``, both gated registers there (section
+                     16.8.1), each holding an odd count below 512. The
+                     counter reads as before after every upset, and
+                     ``MISMATCH[20]`` counts one for each.
+request synchronizer The first stage of copy A of the registers' request
+                     synchronizer cleared for one clock, in each of the two
+                     cycles after the acknowledge of a FIRE write to
+                     ``INJECT_RESET`` rises. Each write is carried out once,
+                     and the unit's mismatch counter counts one for it.
+reset synchronizer   The first stage of copy A of the core's reset
+                     synchronizer set for the clock in which ``rst_n``
+                     rises, at a phase where the third ``hclk`` edges after
+                     the seventh and the eighth ``clk`` edge differ. The
+                     core is still ready on the eighth ``clk`` edge
+                     (section 9), so a read sampled on the first of them
+                     ends with ERROR.
+==================== =====================================================
 
 Four branches of the RTL cannot be reached and are left out of the coverage
 count, each with its reason in the sign-off configuration:

@@ -41,3 +41,27 @@ layout takes it as a metal-only change on revision B's spare cells.
        default:           low_word = 32'd0;
      endcase
    end
+--- a/tb/uplink_decoder_tb.sv
++++ b/tb/uplink_decoder_tb.sv
+@@ -23,6 +23,7 @@
+   localparam logic [11:0] ADDRESS_SEQUENCE      = 12'h300;
+ 
+   localparam logic [31:0] ID_VALUE       = 32'h554C_4441;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_00B1;
+   localparam logic [31:0] CTRL_RESET     = 32'h0000_001F;
+   localparam logic [31:0] LOCK_CFG_RESET = 32'h0000_0302;
+   localparam logic [31:0] CTRL_MASK      = 32'h0000_001F;
+@@ -1867,9 +1868,10 @@
+       expect_error(1'b1, unmapped[k], 3'd2);
+     end
+ 
+-    // REVISION is mapped from revision B1 on
+-    expect_error(1'b0, ADDRESS_REVISION, 3'd2);
+-    expect_error(1'b1, ADDRESS_REVISION, 3'd2);
++    // REVISION is read-only, and a write to it completes OKAY
++    expect_read(ADDRESS_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION");
++    reg_write(ADDRESS_REVISION, 32'hFFFF_FFFF);
++    expect_read(ADDRESS_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after a write");
+     expect_read(ADDRESS_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after a write to REVISION");
+ 
+     // pipelined transfers

@@ -17,6 +17,7 @@ module uplink_decoder_tb;
   localparam logic [11:0] ADDRESS_COUNTER_CLEAR = 12'h010;
   localparam logic [11:0] ADDRESS_INJECT_RESET  = 12'h014;
   localparam logic [11:0] ADDRESS_INJECT_SRAM   = 12'h018;
+  localparam logic [11:0] ADDRESS_REVISION      = 12'h01C;
   localparam logic [11:0] ADDRESS_MISMATCH      = 12'h100;
   localparam logic [11:0] ADDRESS_LANE_COUNTERS = 12'h200;
 
@@ -1755,12 +1756,17 @@ module uplink_decoder_tb;
     ahb_ignored_write(1'b1, ADDRESS_CTRL, 32'h0);
     expect_read(ADDRESS_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after refused writes");
     expect_read(ADDRESS_LOCK_CFG, LOCK_CFG_RESET, LOCK_CFG_MASK, "LOCK_CFG after refused writes");
-    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h158, 12'h15C, 12'h1FC, 12'h21C,
-                 12'h23C, 12'h29C, 12'h280, 12'h300, 12'h800, 12'hFFC};
+    unmapped = '{12'h020, 12'h0FC, 12'h158, 12'h15C, 12'h1FC, 12'h21C, 12'h23C,
+                 12'h29C, 12'h280, 12'h300, 12'h800, 12'hFFC};
     foreach (unmapped[k]) begin
       expect_error(1'b0, unmapped[k], 3'd2);
       expect_error(1'b1, unmapped[k], 3'd2);
     end
+
+    // REVISION is mapped from revision B1 on
+    expect_error(1'b0, ADDRESS_REVISION, 3'd2);
+    expect_error(1'b1, ADDRESS_REVISION, 3'd2);
+    expect_read(ADDRESS_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after a write to REVISION");
 
     // pipelined transfers
     ahb_pipelined(1'b1, ADDRESS_LOCK_CFG, 32'h0000_0403, 1'b0, ADDRESS_LOCK_CFG, 32'h0, first, second);
@@ -2191,6 +2197,7 @@ module uplink_decoder_tb;
     wait_cycles(100);
     write_ctrl(32'h0000_001F);
     disable_with_backlog();
+    disable_at_accept();
     finish_run();
   endtask
 
@@ -2251,6 +2258,101 @@ module uplink_decoder_tb;
     wait_cycles(32 * 4);
     check_lane_locked(4'hF);
     for (int lane = 0; lane < LANES; lane++) stop_stream(lane);
+  endtask
+
+  // One CTRL write turns every lane off while three lanes take their last
+  // header and the reference lane, one cycle behind them, loses its lock at
+  // a third position without sync. The loss counts only if the lane is still
+  // on in that cycle, which is the cycle after the other lanes' accept, so
+  // each of their last frames must be counted exactly when the loss is. Each
+  // step moves the headers one cycle earlier against the write, whose
+  // latency is fixed, since both clocks keep their phase. Two sweeps take
+  // lanes 0 and 3 as the reference.
+  task automatic disable_at_accept();
+    localparam int STEPS      = 5;
+    localparam int LEAD       = 200;
+    localparam int MODEL_AT   = LEAD - 40;
+    localparam int WRITE_AT   = LEAD - 10;
+    localparam int LAST_FRAME = 5 * FRAME_BITS;
+    longint reference;
+    longint header_start [LANES];
+    int     anchor;
+    int     value;
+    int     counted [LANES];
+    bit     seen    [2];
+    string  frame_words;
+    string  loss_words;
+
+    ready_mode = READY_ALWAYS;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      anchor = (sweep == 0) ? 0 : LANES - 1;
+      seen   = '{1'b0, 1'b0};
+      for (int step = 0; step < STEPS; step++) begin
+        while (lanes_busy()) wait_cycles(8);
+        write_ctrl(32'h0000_001F);
+
+        // three frames to lock, two frame times without sync, then the last
+        // frame, which repeats the third one's counter, or a third frame time
+        // without sync on the reference lane
+        @(posedge hclk);
+        #2;
+        reference = bits_popped[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+          header_start[lane] = reference + 8 * (LEAD - step + (lane == anchor)) - 16;
+          push_idle(lane, int'(header_start[lane] - LAST_FRAME - bits_pushed[lane]));
+          push_clean(lane, 3);
+          push_idle(lane, 2 * FRAME_BITS);
+          materialize(lane);
+          if (lane == anchor) begin
+            push_idle(lane, FRAME_BITS);
+          end else begin
+            set_counter(lane, next_counter[lane] - 8'd1);
+            push_clean(lane, 1);
+          end
+          materialize(lane);
+        end
+
+        // the model takes the lanes off ahead of the write, in the frame
+        // times without sync
+        repeat (MODEL_AT / 2) @(posedge hclk);
+        #2;
+        if (bits_popped[0] + 8 * 16 > header_start[(anchor + 1) % LANES] ||
+            bits_popped[0] + 2 * FRAME_BITS < header_start[anchor] + 8 * 8)
+          fail("bench timing: lanes taken off in the model outside the frame times without sync");
+        apply_ctrl(32'h0000_0010);
+        repeat ((WRITE_AT - MODEL_AT) / 2) @(posedge hclk);
+        #2;
+        reg_write(ADDRESS_CTRL, 32'h0000_0010);
+
+        while (lanes_busy() || pending_frames()) wait_cycles(8);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == anchor) begin
+            read_lane_counter(lane, SYNC_LOSSES, value);
+            counted[lane] = value - expected_lane_counter(lane, SYNC_LOSSES);
+            if (counted[lane] == 1) loss_base[lane]--;
+          end else begin
+            read_lane_counter(lane, RECEIVED, value);
+            counted[lane] = value - expected_lane_counter(lane, RECEIVED);
+            if (counted[lane] == 1) accepted[lane]++;
+          end
+          if (counted[lane] < 0 || counted[lane] > 1)
+            fail($sformatf("%s[%0d] is %0d off after a disable at the lane's last header",
+                           counter_name((lane == anchor) ? SYNC_LOSSES : RECEIVED), lane, counted[lane]));
+        end
+        note($sformatf("disable at accept, lane %0d loss %0d, last frames %0d %0d %0d %0d", anchor,
+                       counted[anchor], counted[0], counted[1], counted[2], counted[3]));
+        if (counted[anchor] == 0 || counted[anchor] == 1) seen[counted[anchor]] = 1'b1;
+        loss_words = (counted[anchor] == 1) ? "counted" : "did not count";
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == anchor || counted[lane] == counted[anchor]) continue;
+          frame_words = (counted[lane] == 1) ? "counted" : "did not count";
+          fail($sformatf("lane %0d %s its last frame, and lane %0d, off in the cycle after that frame's accept, %s its loss",
+                         lane, frame_words, anchor, loss_words));
+        end
+      end
+      if (!seen[0] || !seen[1]) fail($sformatf("bench timing: the steps of lane %0d did not span its loss", anchor));
+    end
+    write_ctrl(32'h0000_001F);
   endtask
 
   // ==========================================================================
@@ -2717,6 +2819,187 @@ module uplink_decoder_tb;
     expect_read(ADDRESS_STATUS, 32'h0, 32'h0000_0100, "STATUS.UNCORRECTABLE after the freed double");
   endtask
 
+`ifdef ULD_COPY_UPSETS
+  // ==========================================================================
+  // Run: upsets of single copies
+  // ==========================================================================
+  // A force on a named copy exists only in the RTL, so this run is built with
+  // ULD_COPY_UPSETS on the RTL alone, never on a netlist or for the mutants.
+  // An upset is forced just after a clk edge and released before the next.
+  // The copy keeps the value until that edge loads it again, as after an
+  // ion, and the task fails if the simulator drops it at the release.
+  localparam int UPSET_FRAMES_RECEIVED = 0;
+  localparam int UPSET_REQUEST_SYNC    = 1;
+  localparam int UPSET_RESET_SYNC      = 2;
+  localparam int UNIT_REGISTERS        = 20;
+
+  logic [15:0] upset_word;
+  logic        upset_bit;
+  bit          upset_written = 1'b0;
+
+`define ULD_UPSET_WORD(path) begin upset_word = path; upset_word[index] = value; force path = upset_word; end
+`define ULD_UPSET_BIT(path) begin upset_bit = value; upset_word = 16'(value); force path = upset_bit; end
+
+  task automatic upset_copy(input int target, input int copy, input int index, input bit value);
+    logic [15:0] kept;
+    @(posedge clk);
+    #1;
+    case ({target[3:0], copy[1:0]})
+      {4'(UPSET_FRAMES_RECEIVED), 2'd0}: `ULD_UPSET_WORD(dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_a)
+      {4'(UPSET_FRAMES_RECEIVED), 2'd1}: `ULD_UPSET_WORD(dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_b)
+      {4'(UPSET_FRAMES_RECEIVED), 2'd2}: `ULD_UPSET_WORD(dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_c)
+      {4'(UPSET_REQUEST_SYNC), 2'd0}:    `ULD_UPSET_BIT(dut.u_control.u_regs.u_request_sync_copy_a.stage1)
+      {4'(UPSET_REQUEST_SYNC), 2'd1}:    `ULD_UPSET_BIT(dut.u_control.u_regs.u_request_sync_copy_b.stage1)
+      {4'(UPSET_REQUEST_SYNC), 2'd2}:    `ULD_UPSET_BIT(dut.u_control.u_regs.u_request_sync_copy_c.stage1)
+      {4'(UPSET_RESET_SYNC), 2'd0}:      `ULD_UPSET_BIT(dut.u_control.u_reset.u_reset_sync_copy_a.stage1)
+      {4'(UPSET_RESET_SYNC), 2'd1}:      `ULD_UPSET_BIT(dut.u_control.u_reset.u_reset_sync_copy_b.stage1)
+      {4'(UPSET_RESET_SYNC), 2'd2}:      `ULD_UPSET_BIT(dut.u_control.u_reset.u_reset_sync_copy_c.stage1)
+      default: fail($sformatf("bench: no upset target %0d copy %0d", target, copy));
+    endcase
+    #(clk_period - 3.0);
+    release dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_a;
+    release dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_b;
+    release dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_c;
+    release dut.u_control.u_regs.u_request_sync_copy_a.stage1;
+    release dut.u_control.u_regs.u_request_sync_copy_b.stage1;
+    release dut.u_control.u_regs.u_request_sync_copy_c.stage1;
+    release dut.u_control.u_reset.u_reset_sync_copy_a.stage1;
+    release dut.u_control.u_reset.u_reset_sync_copy_b.stage1;
+    release dut.u_control.u_reset.u_reset_sync_copy_c.stage1;
+    #1;
+    case ({target[3:0], copy[1:0]})
+      {4'(UPSET_FRAMES_RECEIVED), 2'd0}: kept = dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_a;
+      {4'(UPSET_FRAMES_RECEIVED), 2'd1}: kept = dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_b;
+      {4'(UPSET_FRAMES_RECEIVED), 2'd2}: kept = dut.u_control.u_regs.g_lane[0].g_counter[0].count_q.copy_c;
+      {4'(UPSET_REQUEST_SYNC), 2'd0}:    kept = 16'(dut.u_control.u_regs.u_request_sync_copy_a.stage1);
+      {4'(UPSET_REQUEST_SYNC), 2'd1}:    kept = 16'(dut.u_control.u_regs.u_request_sync_copy_b.stage1);
+      {4'(UPSET_REQUEST_SYNC), 2'd2}:    kept = 16'(dut.u_control.u_regs.u_request_sync_copy_c.stage1);
+      {4'(UPSET_RESET_SYNC), 2'd0}:      kept = 16'(dut.u_control.u_reset.u_reset_sync_copy_a.stage1);
+      {4'(UPSET_RESET_SYNC), 2'd1}:      kept = 16'(dut.u_control.u_reset.u_reset_sync_copy_b.stage1);
+      {4'(UPSET_RESET_SYNC), 2'd2}:      kept = 16'(dut.u_control.u_reset.u_reset_sync_copy_c.stage1);
+      default:                           kept = 'x;
+    endcase
+    if (kept !== upset_word)
+      fail($sformatf("bench: upset of target %0d copy %0d lost at its release", target, copy));
+  endtask
+
+`undef ULD_UPSET_WORD
+`undef ULD_UPSET_BIT
+
+  // Bit 9 set and bit 0 cleared in each copy of a counter that holds an odd
+  // count below 512. The vote hides every upset, the copy is rewritten on
+  // the next edge, and MISMATCH[20] counts one for each.
+  task automatic counter_upsets(input string name, input int target, input logic [11:0] address);
+    logic [31:0] count;
+    logic [31:0] value;
+    reg_read(address, count);
+    if (count % 2 == 0 || count >= 512) fail($sformatf("bench: %s holds %0d before its upsets", name, count));
+    for (int index = 9; index >= 0; index -= 9)
+      for (int copy = 0; copy < 3; copy++) begin
+        upset_copy(target, copy, index, index == 9);
+        wait_cycles(4);
+        expected_mismatch[UNIT_REGISTERS]++;
+        reg_read(address, value);
+        if (value != count)
+          fail($sformatf("%s reads %0d after bit %0d of copy %0d was upset, expected %0d", name, value, index, copy, count));
+        expect_mismatch(UNIT_REGISTERS, expected_mismatch[UNIT_REGISTERS],
+                        $sformatf("an upset of bit %0d of copy %0d of %s", index, copy, name));
+      end
+  endtask
+
+  // The first stage of copy A of the registers' request synchronizer drops
+  // for one clock while a FIRE write to INJECT_RESET waits for its
+  // acknowledge, once in each of the two cycles after the acknowledge rises.
+  // Copies B and C hold the request, so each write is carried out once and
+  // the unit's mismatch counter counts one.
+  task automatic request_upset();
+    localparam int UNIT = 0;
+    for (int delay = 0; delay < 2; delay++) begin
+      upset_written = 1'b0;
+      fork
+        begin
+          inject_reset(UNIT, 1);
+          upset_written = 1'b1;
+        end
+      join_none
+      wait (request_launched);
+      wait (dut.u_control.u_regs.acknowledge === 1'b0);
+      wait (dut.u_control.u_regs.acknowledge === 1'b1);
+      wait_cycles(delay);
+      upset_copy(UPSET_REQUEST_SYNC, 0, 0, 1'b0);
+      wait (upset_written);
+      wait_cycles(20);
+      expected_mismatch[UNIT]++;
+      expect_mismatch(UNIT, expected_mismatch[UNIT], "one INJECT_RESET write with an upset request synchronizer copy");
+    end
+  endtask
+
+  // Copy A of the core's reset synchronizer leaves reset one edge early. The
+  // other two copies keep the vote, so the core is ready on the eighth clk
+  // edge after rst_n rises, as always. rst_n rises after an even clk edge,
+  // which hclk edges do not follow, so the third hclk edges after the
+  // seventh and the eighth clk edges differ, and a read sampled on the first
+  // of them ends with ERROR.
+  task automatic reset_upset();
+    logic [31:0] value;
+    bit          error;
+
+    for (int lane = 0; lane < LANES; lane++) stop_stream(lane);
+    wait_lanes_idle();
+    drain();
+    check_lane_counters();
+    check_mismatch_counters();
+    assert_core_reset();
+    wait_cycles(10);
+    @(posedge hclk);
+    fork
+      upset_copy(UPSET_RESET_SYNC, 0, 0, 1'b1);
+      begin
+        @(posedge clk);
+        #3;
+        release_core();
+      end
+    join_none
+    ready_seen = 0;
+    wait (rst_n === 1'b1);
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        repeat (3) @(posedge hclk);
+        ready_seen = $realtime;
+      end
+    join_none
+    repeat (7) @(posedge clk);
+    @(posedge hclk);
+    #2;
+    ahb_transfer(1'b0, ADDRESS_ID, 32'h0, 3'd2, value, error);
+    wait (ready_seen > 0);
+    if (request_sampled > ready_seen - 1.0)
+      fail("bench timing: the read after the early reset copy was sampled at the core ready edge or later");
+    if (!error) fail("ID read on the third hclk edge after the seventh clk edge after rst_n rose completed OKAY");
+    wait_buffer_ready(1'b0);
+    expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the early reset copy");
+  endtask
+
+  task automatic run_copy_upsets();
+    for (int lane = 0; lane < LANES; lane++) push_clean(lane, 6);
+    wait_lanes_idle();
+    drain();
+    check_lane_counters();
+    counter_upsets("FRAMES_RECEIVED[0]", UPSET_FRAMES_RECEIVED, ADDRESS_LANE_COUNTERS + 12'(4 * RECEIVED));
+    request_upset();
+    reset_upset();
+    start_streams(PROFILE_LIGHT, 1'b0);
+    wait_cycles(800);
+    finish_run();
+  endtask
+
+  initial begin : copy_upsets_run
+    wait (test_started);
+    if (test_name == "copy_upsets") run_copy_upsets();
+  end
+`endif
+
   // ==========================================================================
   // Watchdog and main
   // ==========================================================================
@@ -2730,6 +3013,7 @@ module uplink_decoder_tb;
 
   initial begin : main
     longint name_hash;
+    bit     known;
     name_hash = 0;
     model_init();
     $timeformat(-9, 1, " ns", 12);
@@ -2769,8 +3053,12 @@ module uplink_decoder_tb;
     note($sformatf("test %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, hclk_period));
 
     start_up();
-    if (!(test_name inside {"workload", "errors", "lock", "stalls", "registers", "core_reset",
-                            "ahb_reset", "lanes", "inject_reset", "inject_sram", "corrections"})) begin
+    known = test_name inside {"workload", "errors", "lock", "stalls", "registers", "core_reset",
+                              "ahb_reset", "lanes", "inject_reset", "inject_sram", "corrections"};
+`ifdef ULD_COPY_UPSETS
+    known |= (test_name == "copy_upsets");
+`endif
+    if (!known) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
     end
