@@ -79,8 +79,8 @@ set band_copies         {a b c}
 # reach (half a column across, a period up and down). Each site holds one
 # group a copy, on row spare_band_row (from 0) of that copy's band. A group:
 # the logic below (master, count; the last one stands at the group's east
-# end), one scan flip-flop with reset, and two tie cells, one holding the
-# spare inputs and one free.
+# end), one scan flip-flop with reset at one site in spare_flop_pitch, and
+# two tie cells, one holding the spare inputs and one free.
 set spare_cells         [setting SPARE_CELLS 0]
 set spare_columns       20
 set spare_band_row      2
@@ -93,6 +93,7 @@ set spare_logic_mix     {
   sky130_fd_sc_hd__mux2_2  1  sky130_fd_sc_hd__inv_2   1  sky130_fd_sc_hd__buf_4   1
 }
 set spare_flop          sky130_fd_sc_hd__sdfrtp_2
+set spare_flop_pitch    3
 
 # ---------------------------------------------------------------- pins
 set pin_layer_vertical   met2

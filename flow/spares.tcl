@@ -16,9 +16,11 @@
 # flip-flop's D included. The flip-flop is clocked from clk and reset from
 # the nearest register of its copy, like the copy's other registers, so it
 # sits on that copy's clock and reset trees and leaves reset known. It is a
-# scan flop, so the chain stitching puts it into a chain of its copy. Logic
-# outputs stay open. The second tie cell is free for a metal revision's
-# constants.
+# scan flop, so the chain stitching puts it into a chain of its copy. Only
+# one site in spare_flop_pitch has flops: each clocked spare costs clock
+# power on every edge, and with a flop at every site revision B drew
+# 175.32 mW against its goal of 175 (run signoff-10). Logic outputs stay
+# open. The second tie cell is free for a metal revision's constants.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -85,13 +87,14 @@ proc row_orient {y} {
 # Cells of one group from left to right: a tie cell keeps a free site on both
 # sides (npc.2, as the legalizer pads it), and neither tie cell stands at an
 # end of the group, where the placer's cells come next.
-proc group_layout {} {
+proc group_layout {{flop 1}} {
   set logic {}
   foreach {kind count} $::spare_logic_mix {
     for {set k 0} {$k < $count} {incr k} { lappend logic [list $kind $k] }
   }
+  set flops [expr {$flop ? [list [list $::spare_flop 0]] : {}}]
   return [concat [lrange $logic 0 0] gap [list [list $::tie_master tie]] gap [lrange $logic 1 end-1] \
-    [list [list $::spare_flop 0]] gap [list [list $::tie_master free]] gap [lrange $logic end end]]
+    $flops gap [list [list $::tie_master free]] gap [lrange $logic end end]]
 }
 
 proc cell_name {site_index letter kind k} {
@@ -113,6 +116,7 @@ proc group_width {} {
 
 # ---------------------------------------------------------------- one group
 proc place_group {site_index letter x y} {
+  set flop [expr {$site_index % $::spare_flop_pitch == 0}]
   set orient [row_orient $y]
   set taps [row_taps $y]
   set clock_net [[$::block findBTerm clk] getNet]
@@ -122,7 +126,7 @@ proc place_group {site_index letter x y} {
   set cells 0
   set area 0
   set cursor $x
-  foreach item [group_layout] {
+  foreach item [group_layout $flop] {
     if {$item eq "gap"} {
       incr cursor $::site_width
       continue

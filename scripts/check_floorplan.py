@@ -147,8 +147,12 @@ def check_spares(findings, floorplan, placed, settings, mix, required):
         if sorted(copies) != ["a", "b", "c"]:
             bad_sites += 1
             continue
+        without_flop = {c: m for c, m in mix.items() if not c.startswith("sdf")}
+        if len({frozenset(cells) for cells in copies.values()}) != 1:
+            bad_sites += 1
+            continue
         for letter, cells in copies.items():
-            if {c: cells[c].master for c in cells} != mix:
+            if {c: cells[c].master for c in cells} not in (mix, without_flop):
                 bad_sites += 1
                 continue
             index = "abc".index(letter)
@@ -174,7 +178,9 @@ def check_spares(findings, floorplan, placed, settings, mix, required):
                     tied = tied and not any(pin not in inputs for pin in connected)
                 if not tied:
                     bad_ties += 1
-    findings.expect(bad_sites == 0, "spares", f"{len(sites)} sites, each with a full group for copies a, b and c ({bad_sites} not)")
+    flops = sum(1 for n in spares if ".sdf" in n)
+    findings.expect(bad_sites == 0, "spares",
+                    f"{len(sites)} sites, each with a full group for copies a, b and c, {flops} of them flops ({bad_sites} not)")
     findings.expect(bad_places == 0, "spares", f"every group fixed on row {band_row} of its copy's band ({bad_places} not)")
     findings.expect(bad_ties == 0, "spares",
                     f"spare inputs tied low, outputs open, flops clocked and reset with scan enabled ({bad_ties} cells not)")
