@@ -195,51 +195,46 @@ $(BUILD)/early.passed: $(STAMPS)/early
 early: $(BUILD)/early.passed
 
 # The three levels from a clean checkout: revision A (its release 1.0
-# layout), revision B and revision B1 on B's routed layout. Revision A is
-# built with its hand-off views and signed off while B and then B1 are
-# built beside it. B and B1 are signed off after it, one at a time, since a
-# sign-off process needs most of the machine's memory (doc/integration.rst,
-# section on running sign-off). Each level's own checks run whatever its
-# verdict, and any failure fails the target. Every step's time and peak
+# layout), revision B and revision B1 on B's routed layout. A and B are
+# built side by side with their hand-off views, B1 is built while A is
+# signed off, and B and B1 are signed off after it, one at a time. A
+# sign-off process took 34 GB at its peak and a layout build 9 GB, so no
+# layout build runs beside a sign-off, and two sign-offs never run together
+# (doc/integration.rst, section 14). Each level's own checks run whatever
+# its verdict, and any failure fails the target. Every step's time and peak
 # memory go to $(MEMORY_LOG). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
-REV_B_BUILD_LOG  = $(BUILD)/rev-b-build.log
+BUILD_LOGS       = $(BUILD)/build-logs
 MEMORY_LOG       = $(BUILD)/memory.tsv
 MEASURE          = python3 scripts/peak_memory.py --log $(MEMORY_LOG) --label
 
+# $(1) what runs after the builds: revision-signoff or revision-release
+define three-levels
+@mkdir -p $(BUILD_LOGS) && rm -f $(MEMORY_LOG)
+status=0; \
+$(MEASURE) "A build" -- $(MAKE) --no-print-directory gds synth handoff > $(BUILD_LOGS)/a.log 2>&1 & build_a=$$!; \
+$(MEASURE) "B build" -- $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff > $(BUILD_LOGS)/b.log 2>&1 & build_b=$$!; \
+wait $$build_a || { tail -40 $(BUILD_LOGS)/a.log; status=1; }; \
+wait $$build_b || { tail -40 $(BUILD_LOGS)/b.log; status=1; }; \
+test $$status -eq 0 || exit 1; \
+$(MEASURE) "B1 build" -- $(MAKE) --no-print-directory rev-b1-gds rev-b1-synth rev-b1-handoff > $(BUILD_LOGS)/b1.log 2>&1 & build_b1=$$!; \
+$(MEASURE) "A $(1)" -- $(MAKE) --no-print-directory $(1) || status=1; \
+wait $$build_b1 || { tail -40 $(BUILD_LOGS)/b1.log; exit 1; }; \
+$(MEASURE) "B $(1)" -- $(MAKE) --no-print-directory rev-b-$(1) || status=1; \
+$(MEASURE) "B1 $(1)" -- $(MAKE) --no-print-directory rev-b1-$(1) || status=1; \
+cat $(MEMORY_LOG); \
+exit $$status
+endef
+
 signoff:
-	@mkdir -p $(BUILD) && rm -f $(MEMORY_LOG)
-	$(MEASURE) "A build" -- $(MAKE) --no-print-directory gds synth handoff > $(BUILD)/build.log 2>&1 \
-	  || { tail -40 $(BUILD)/build.log; exit 1; }
-	status=0; \
-	{ $(MEASURE) "B build" -- $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff && \
-	  $(MEASURE) "B1 build" -- $(MAKE) --no-print-directory rev-b1-gds rev-b1-synth rev-b1-handoff; } \
-	  > $(REV_B_BUILD_LOG) 2>&1 & build_b=$$!; \
-	$(MEASURE) "A sign-off" -- $(MAKE) --no-print-directory revision-signoff || status=1; \
-	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
-	$(MEASURE) "B sign-off" -- $(MAKE) --no-print-directory rev-b-revision-signoff || status=1; \
-	$(MEASURE) "B1 sign-off" -- $(MAKE) --no-print-directory rev-b1-revision-signoff || status=1; \
-	cat $(MEMORY_LOG); \
-	exit $$status
+	$(call three-levels,revision-signoff)
 
 # The three levels built as for make signoff, then the sign-off command's
 # release bars on each, one after the other. Each run has its own folder
 # (signoff-release under each level's build folder).
 .PHONY: release revision-release
 release:
-	@mkdir -p $(BUILD) && rm -f $(MEMORY_LOG)
-	$(MEASURE) "A build" -- $(MAKE) --no-print-directory gds synth handoff > $(BUILD)/build.log 2>&1 \
-	  || { tail -40 $(BUILD)/build.log; exit 1; }
-	status=0; \
-	{ $(MEASURE) "B build" -- $(MAKE) --no-print-directory rev-b-gds rev-b-synth rev-b-handoff && \
-	  $(MEASURE) "B1 build" -- $(MAKE) --no-print-directory rev-b1-gds rev-b1-synth rev-b1-handoff; } \
-	  > $(REV_B_BUILD_LOG) 2>&1 & build_b=$$!; \
-	$(MEASURE) "A release" -- $(MAKE) --no-print-directory revision-release || status=1; \
-	wait $$build_b || { tail -40 $(REV_B_BUILD_LOG); status=1; }; \
-	$(MEASURE) "B release" -- $(MAKE) --no-print-directory rev-b-revision-release || status=1; \
-	$(MEASURE) "B1 release" -- $(MAKE) --no-print-directory rev-b1-revision-release || status=1; \
-	cat $(MEMORY_LOG); \
-	exit $$status
+	$(call three-levels,revision-release)
 
 revision-release: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) --release --out $(BUILD)/signoff-release
