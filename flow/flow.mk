@@ -87,8 +87,8 @@ $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/eco
 	$(call run-router,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
 
 else
-$(STAMPS)/metal-eco: FORCE
-	$(call stamp,$(METAL_ECO_BASE)/final.def $(METAL_ECO_FILES))
+$(STAMPS)/metal-eco: $(MACRO_LIB) $(MACRO_LEF) FORCE
+	$(call stamp,$(METAL_ECO_BASE)/final.def $(MACRO_LEF) $(METAL_ECO_FILES))
 
 $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/metal-eco
 	@mkdir -p $(LAYOUT_DIR)
