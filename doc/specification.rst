@@ -1022,8 +1022,8 @@ the block must be made in the metal layers alone, so revision B carries
 spare cells that such a change can be built from. Everything else of
 revision B stays as released in 1.1: RTL, outline, pins and their order, SRAM
 places, power grid, clock gates, register map and every limit. The spares
-are placed at the floorplan, with the taps, by ``flow/spares.tcl``, and
-revision A has none.
+are placed by ``flow/spares.tcl`` right after global placement, ahead of the
+scan chains, and revision A has none.
 
 16.9.1 Size of change
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1039,7 +1039,7 @@ Function                                Cells
 ======================================  ===============================================
 Word address 7 and the request's edge   2 nor4, 1 nand4, 1 nand2, 1 nor2
 Hit to the value gates                  1 buf_4
-Value into data bits 7 to 0             8 of the 6 a21o and 3 mux2 of three groups,
+Value into data bits 7 to 0             8 of the 9 a21o and mux2 of three groups,
                                         3 tie cells
 ERROR cleared for the hit               1 inv, 1 nor2
 ======================================  ===============================================
@@ -1061,8 +1061,9 @@ Spares stand in groups, one group for each copy at each site. The group of
 copy A lies on the third row of an A band, and those of B and C on the
 third rows of the B and C bands of the same period, so logic built from one
 copy's group stays with that copy, and a voted flop built from one site's
-three spare flops keeps its copies a free strip (10.88 um) apart. The cells
-of a group are placed side by side, fixed, and are given below.
+three spare flops keeps its copies a free strip (10.88 um) apart. Spare
+flops stand at one site in three (section 16.9.4). The cells of a group
+are placed side by side, fixed, and are given below.
 
 ===========================  =====  =========  ==============================================
 Cell                         Count  Area um2   Use
@@ -1076,9 +1077,9 @@ Cell                         Count  Area um2   Use
 ``mux2_2``                   1      11.26      selection
 ``inv_2``                    1      3.75       inversion
 ``buf_4``                    1      7.51       driving a long or heavy net
-``sdfrtp_2``                 1      32.53      register with reset and scan
+``sdfrtp_2``                 1      32.53      register with reset and scan, one site in three
 ``conb_1``                   2      7.51       constants: one holds the spare inputs, one free
-Total                        13     113.86
+Total                        13     113.86     81.33 and 12 cells without the flop
 ===========================  =====  =========  ==============================================
 
 A tie cell keeps one free site on each side, and neither tie cell stands at
@@ -1095,24 +1096,27 @@ left out where any of its groups would meet an SRAM or its halo, and where
 a copy has fewer than 20 registers placed within 126 um across and one
 period up or down. Spares in the empty corners of the strip would serve no
 change, and they stretched every copy's clock tree to them (run spares-02).
-The table below gives the pool of run spares-05.
+The table below gives the pool of revision B's layout of release 1.2 (run
+signoff-11).
 
 =========================================  ============================
 Item                                       Value
 =========================================  ============================
 Sites                                      125 (112 on SRAMs, 117 empty)
 Groups                                     375
-Cells                                      4,875 (375 flip-flops, 750 tie cells)
-Area                                       42,697 um2
+Cells                                      4,626 (126 flip-flops, 750 tie cells)
+Area                                       34,597 um2
 Utilization at the floorplan, spares out   44.86%
-Utilization at the floorplan, spares in    45.55%
+Utilization at the floorplan, spares in    45.42%
 =========================================  ============================
 
 Measured along the axes, half the registers have a group of their copy
 within 71 um, 95% within 130 um and 99% within 197 um (run spares-05). The
 146 registers farther than 250 um stand mostly in the AHB slave along the
-west edge, up to 1.1 mm from a group. A change of the size of the
-``REVISION`` register takes five groups of each copy (section 16.10.2).
+west edge, up to 1.1 mm from a group. A spare flop of the same copy lies
+within 156 um of half the registers, 363 um of 95% and 454 um of 99% (run
+signoff-11). A change of the size of the ``REVISION`` register takes five
+groups of each copy (section 16.10.2).
 
 16.9.4 Connections
 ^^^^^^^^^^^^^^^^^^
@@ -1125,11 +1129,14 @@ by moving its input from one output of that cell to the other.
 A spare flop is clocked from ``clk`` and takes the reset net of the nearest
 register of its copy that is clocked from ``clk`` and is no synchronizer
 stage, so the tree builder takes it as a sink of that copy's clock tree
-(section 15) and it leaves reset at 0. Its scan enable is ``scan_en``, and the chain stitching
-puts it into a chain of its copy by location, so the eight chains hold
-25,776 flops (run spares-05). Once used, only its D is
-moved onto the new logic in metal. It stays on its trees and in its chain,
-so the clock tree, the reset trees and the chains do not change.
+(section 15) and it leaves reset at 0. Its scan enable is ``scan_en``, and
+the chain stitching puts it into a chain of its copy by location, so the
+eight chains hold 25,527 flops (run signoff-11). Each clocked spare flop
+costs clock power on every edge: with a flop at each of the 125 sites
+revision B drew 175.32 mW, over its goal of 175 mW (run signoff-10), so
+flops stand at one site in three, 42 a copy. Once used, only its D is moved
+onto the new logic in metal. It stays on its trees and in its chain, so the
+clock tree, the reset trees and the chains do not change.
 
 16.9.5 Checks
 ^^^^^^^^^^^^^
@@ -1140,9 +1147,9 @@ and scan checks count them with their copy. The floorplan check also holds
 every site to a full group for each copy, fixed on its band row, with its
 inputs tied and its flop clocked, reset and enabled for scan. The
 separation check holds each site's three groups as triples, and the scan
-check shifts through the spare flops. The sign-off items that the spares
-need are listed in revision B's sign-off configuration, each with its
-reason.
+check shifts through the spare flops. The sign-off command needs no entry
+for the spares: its structure, equivalence and rtl checks passed with them
+in (run signoff-10), so revision B's sign-off configuration lists none.
 
 16.10 Revision B1
 -----------------
@@ -1318,7 +1325,10 @@ The copy_upsets run sets or clears one bit of one copy of a register by a
 force on that copy's name. A netlist holds no such names, so the run is built
 on the RTL alone, with the define ``ULD_COPY_UPSETS``, and is not among the
 runs that sign-off takes for the bench, gate-level simulation, coverage and
-mutants. Each upset is forced just after a ``clk`` edge and released before
+mutants. Sign-off's design check also fails a testbench that reaches inside
+the design. ``make copy-upsets`` runs it for revision A, and
+``make rev-b-copy-upsets`` and ``make rev-b1-copy-upsets`` for B and B1.
+Each upset is forced just after a ``clk`` edge and released before
 the next, and the copy keeps its value until the next edge loads it again. The
 cases are listed below.
 
