@@ -87,7 +87,9 @@ $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/eco
 	$(call run-router,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
 
 else
-$(STAMPS)/metal-eco: $(MACRO_LIB) $(MACRO_LEF) FORCE
+# The stage reads the revision's synthesized constraints and the run-time
+# SRAM views, so its synthesis comes first.
+$(STAMPS)/metal-eco: $(MACRO_LIB) $(MACRO_LEF) $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).sdc FORCE
 	$(call stamp,$(METAL_ECO_BASE)/final.def $(MACRO_LEF) $(METAL_ECO_FILES))
 
 $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/metal-eco
