@@ -185,3 +185,8 @@ clock tree by hand, and on a spare flop reset from the AHB side. spares-05
 is revision B's layout of release 1.2. metal-01 builds revision B1 on it by
 the metal-only stage, in four passes from the same start, and its last pass
 keeps revision B's slack.
+
+metal-02 builds revision B and B1 again from the committed flow with spare
+flops at one site in three. Revision B1 reads -0.043 ns setup at the router
+on the crossing from ``hclk`` into the response register; two other orders
+of the value gates read -0.116 and -0.054 ns. B1 is not signed off.
