@@ -40,16 +40,133 @@ set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 # anything else changes.
 foreach port {scan_en scan_mode rst_n hresetn} { report_port_tree $port }
 
+# ---------------------------------------------------------------- copy bands
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {double([[find_site $site_name] getHeight]) / $dbu}]
+
+# Lower left corner, in microns, of the site in a copy's bands nearest a
+# point, and the top of that band.
+proc band_place_near {letter x y} {
+  set best {}
+  foreach box [[[$::block findGroup copy_$letter] getRegion] getBoundaries] {
+    set x0 [expr {[$box xMin] / double($::dbu)}]
+    set y0 [expr {[$box yMin] / double($::dbu)}]
+    set x1 [expr {[$box xMax] / double($::dbu)}]
+    set y1 [expr {[$box yMax] / double($::dbu)}]
+    set place_x [expr {min(max($x, $x0), $x1 - 10.0)}]
+    set place_y [expr {$y0 + $::row_height * floor((min(max($y, $y0), $y1 - $::row_height) - $y0) / $::row_height)}]
+    set distance [expr {hypot($place_x - $x, $place_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $place_x $place_y $y1]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+proc port_center {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# ---------------------------------------------------------------- reset drivers per copy
+# A buffer that drives the resets of all three copies can clear them in one
+# transient, and the voters would not see it. Placement buffers rst_n and
+# hresetn like any other net, so those buffers are taken out and each port
+# drives one buffer per copy, in that copy's band nearest the pin. The pin's
+# own net stays as it is, so that no repair puts a shared buffer back.
+set reset_ports  {rst_n hresetn}
+set reset_buffer sky130_fd_sc_hd__buf_4
+
+proc port_buffers {port} {
+  set buffers {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} { continue }
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $buffers
+}
+
+# A load belongs to the copy in its cell's name, or to the copy whose reset
+# tree holds it (the scan bypasses of the synchronizers). A load of no copy
+# would have to share some copy's driver, so it stops the stage.
+proc split_reset_port {port tree_cells} {
+  set loads [dict create]
+  set strays {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
+    if {[get_property $pin direction] ne "input"} { continue }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { continue }
+    set letter [copy_of_name $name]
+    if {$letter eq "" && [dict exists $tree_cells $inst]} { set letter [dict get $tree_cells $inst] }
+    if {$letter eq ""} {
+      lappend strays [get_full_name $pin]
+      puts "cts: $port load [get_full_name $pin] belongs to no copy"
+    } else {
+      dict lappend loads $letter $pin
+    }
+  }
+  if {[llength $strays] > 0} {
+    error "cts: [llength $strays] loads of $port belong to no copy, first [lindex $strays 0]"
+  }
+
+  lassign [port_center $port] x y
+  set drivers {}
+  foreach letter {a b c} {
+    if {![dict exists $loads $letter]} { error "cts: $port resets no register of copy $letter" }
+    set place [lrange [band_place_near $letter $x $y] 0 1]
+    set driver [insert_buffer -load_pins [dict get $loads $letter] -buffer_cell $::reset_buffer \
+      -location $place -buffer_name ${port}_driver_$letter -net_name ${port}_tree_$letter]
+    set_dont_touch $driver
+    lappend drivers [get_full_name $driver]
+    puts [format "cts: %s driver of copy %s at %.2f %.2f drives %d loads" \
+      $port $letter {*}$place [llength [dict get $loads $letter]]]
+  }
+  [[$::block findBTerm $port] getNet] setDoNotTouch 1
+  return $drivers
+}
+
+# remove_buffers with no names strips every buffer of the design, clock
+# trees too, so it is called only with a list that is not empty.
+set taken 0
+foreach port $reset_ports {
+  set buffers [port_buffers $port]
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}[lmap inst $buffers { $inst getName }]
+    incr taken [llength $buffers]
+  }
+  set left [port_buffers $port]
+  if {[llength $left] > 0} { error "cts: [llength $left] buffers stay on $port, first [[lindex $left 0] getName]" }
+}
+puts "cts: $taken placement buffers taken off the reset ports"
+
+set reset_tree [reset_tree_cells]
+set reset_drivers [dict create]
+foreach port $reset_ports {
+  dict set reset_drivers $port [split_reset_port $port $reset_tree]
+}
+
 # ---------------------------------------------------------------- port buffers
 # Sign-off wants a buffer between each switching input and its logic. Repair
 # in placement took out some that did not pay, so each input that meets
-# logic gets one again, under dont_touch so that later repairs keep it.
+# logic gets one again, under dont_touch so that later repairs keep it. The
+# reset ports have their drivers per copy already.
 set port_buffer sky130_fd_sc_hd__buf_4
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} { continue }
-  if {[$bterm getName] in $clock_ports} { continue }
+  if {[$bterm getName] in $clock_ports || [$bterm getName] in $reset_ports} { continue }
   set bare 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
@@ -94,37 +211,12 @@ puts "cts: $added outputs got a buffer"
 # copy, in that copy's band nearest the port, and a shared root in the free
 # rows above copy A's band for the sinks of no copy (SRAM clock pins and
 # lockup latches).
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [expr {double([[find_site $site_name] getHeight]) / $dbu}]
-
-# Lower left corner, in microns, of the site in a copy's bands nearest a
-# point, and the top of that band.
-proc band_place_near {letter x y} {
-  set best {}
-  foreach box [[[$::block findGroup copy_$letter] getRegion] getBoundaries] {
-    set x0 [expr {[$box xMin] / double($::dbu)}]
-    set y0 [expr {[$box yMin] / double($::dbu)}]
-    set x1 [expr {[$box xMax] / double($::dbu)}]
-    set y1 [expr {[$box yMax] / double($::dbu)}]
-    set place_x [expr {min(max($x, $x0), $x1 - 10.0)}]
-    set place_y [expr {$y0 + $::row_height * floor((min(max($y, $y0), $y1 - $::row_height) - $y0) / $::row_height)}]
-    set distance [expr {hypot($place_x - $x, $place_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $place_x $place_y $y1]
-    }
-  }
-  return [lrange $best 1 end]
-}
-
 proc output_net {inst_name} {
   return [get_full_name [get_nets -of_objects [get_pins $inst_name/X]]]
 }
 
 proc split_clock_port {port} {
-  set box [[$::block findBTerm $port] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  lassign [port_center $port] x y
 
   set sinks [dict create]
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
@@ -317,9 +409,37 @@ set ::clock_tree_built 1
 reread_modes
 estimate_parasitics -placement
 
+# Worst recovery (or bound) and removal slack of each reset port, by scene.
+proc report_reset_paths {file_name when} {
+  set out [open $file_name w]
+  foreach port $::reset_ports {
+    foreach {mode sdc} $::mode_sdc_files {
+      foreach corner $::corner_names {
+        set scene ${mode}_$corner
+        set line [format "%-8s %-18s" $port $scene]
+        foreach delay {max min} {
+          set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -scenes $scene \
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+          if {[llength $ends] == 0} {
+            append line [format " %s %8s" $delay -]
+            continue
+          }
+          set worst [lindex $ends 0]
+          append line [format " %s %8.3f (%d ends)" $delay [get_property $worst slack] [llength $ends]]
+          puts $out [format "%-8s %-18s %s %8.3f ns at %s" $port $scene $delay [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
+        }
+        puts "reset paths $when: $line"
+      }
+    }
+  }
+  close $out
+}
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_clock_insertion $reports_dir/cts_clocks_before_repair.rpt
+report_reset_paths $reports_dir/cts_resets_before_repair.rpt "before repair"
 
 # ---------------------------------------------------------------- timing repair
 free_held_ports
@@ -336,6 +456,30 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# ---------------------------------------------------------------- reset drivers after repair
+# Each reset pin must still drive its three buffers alone, each of the same
+# cell and serving its own copy's resets only.
+set serves [reset_tree_cells]
+dict for {port drivers} $reset_drivers {
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+  }
+  if {[lsort $loads] ne [lsort $drivers]} { error "cts: $port drives [join $loads {, }] after repair" }
+  foreach name $drivers letter {a b c} {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set owner [expr {[dict exists $serves $inst] ? "copy [dict get $serves $inst]" : "no single copy"}]
+    set group [expr {[$inst getGroup] eq "NULL" ? "no group" : [[$inst getGroup] getName]}]
+    if {$master ne $reset_buffer || $owner ne "copy $letter" || $group ne "copy_$letter"} {
+      error "cts: $name is $master in $group and serves $owner after repair"
+    }
+    lassign [$inst getLocation] x y
+    puts [format "cts: %s (%s) at %.2f %.2f in group %s" $name $master \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $group]
+  }
+}
+
 # ---------------------------------------------------------------- save
 write_db  $results_dir/cts.odb
 write_def $results_dir/cts.def
@@ -344,4 +488,5 @@ write_def $results_dir/cts.def
 estimate_parasitics -placement
 report_stage_timing cts
 report_clock_insertion $reports_dir/cts_clocks.rpt
+report_reset_paths $reports_dir/cts_resets.rpt "after repair"
 foreach port {scan_en scan_mode rst_n hresetn} { report_port_tree $port }

@@ -9,6 +9,10 @@ LAYOUT_REPORT := $(LAYOUT_DIR)/reports
 LAYOUT_IMAGE  := $(LAYOUT_DIR)/layout_placed.png
 LIMITS        := signoff/$(DESIGN).limits.toml
 CLOCK_PORTS   := clk hclk
+# Placement buffers the reset ports like any other net, and the clock tree
+# stage gives each copy its own driver, so only its layouts and later ones
+# are checked for reset cells shared by the copies.
+RESET_PORTS   := rst_n hresetn
 # Utilization at the floorplan in percent: revision A's outline was sized for
 # 43%; revision B's make passes the specification's figure for it.
 FLOORPLAN_UTILIZATION ?= 43
@@ -97,10 +101,14 @@ $(FINAL_DEF) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v &: $(STAMPS)/metal-ec
 	$(call run-router,flow/metal_eco.tcl,$(LAYOUT_DIR)/metal_eco.log)
 endif
 
-.PHONY: cts route eco
+.PHONY: cts route eco cts-checks
 cts: $(CTS_DEF)
 route: $(ROUTED_DEF)
 eco: $(FINAL_DEF)
+
+cts-checks: $(CTS_DEF)
+	python3 scripts/check_separation.py $(CTS_DEF) $(LAYOUT_VIEWS) \
+	  --clock-ports $(CLOCK_PORTS) --reset-ports $(RESET_PORTS) --report $(LAYOUT_DIR)/separation_cts.rpt
 
 # ---------------------------------------------------------------- GDS
 # The routed DEF takes the kit's cell layouts and the SRAM's in KLayout.
@@ -133,8 +141,28 @@ routed-picture: $(FINAL_DEF)
 
 routed-checks: $(FINAL_DEF)
 	python3 scripts/check_separation.py $(FINAL_DEF) $(LAYOUT_VIEWS) \
-	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation_routed.rpt
+	  --clock-ports $(CLOCK_PORTS) --reset-ports $(RESET_PORTS) --report $(LAYOUT_DIR)/separation_routed.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(FINAL_DEF)
+
+# The reset check must fail on a copy of the latest layout in which copy a's
+# driver of hresetn resets copy b as well. The unchanged layout must pass
+# first, so that the moved loads alone make the failure.
+SEPARATION_CASE_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(CTS_DEF))
+SEPARATION_CASE_DIR := $(BUILD)/checks/separation_case
+
+.PHONY: separation-check-case
+separation-check-case:
+	rm -rf $(SEPARATION_CASE_DIR) && mkdir -p $(SEPARATION_CASE_DIR)
+	python3 scripts/check_separation.py $(SEPARATION_CASE_DEF) $(LAYOUT_VIEWS) --reset-ports $(RESET_PORTS) \
+	  > $(SEPARATION_CASE_DIR)/unchanged.log || true
+	tail -1 $(SEPARATION_CASE_DIR)/unchanged.log
+	grep -q '^CHECK PASS reset ownership' $(SEPARATION_CASE_DIR)/unchanged.log
+	python3 tests/share_reset_driver.py $(SEPARATION_CASE_DEF) $(SEPARATION_CASE_DIR)/shared.def --port hresetn
+	python3 scripts/check_separation.py $(SEPARATION_CASE_DIR)/shared.def $(LAYOUT_VIEWS) --reset-ports $(RESET_PORTS) \
+	  > $(SEPARATION_CASE_DIR)/shared.log || true
+	grep '^reset cell\|^CHECK' $(SEPARATION_CASE_DIR)/shared.log
+	grep -q '^CHECK FAIL reset ownership' $(SEPARATION_CASE_DIR)/shared.log
+	grep -q '^reset cell hresetn_driver_a[0-9]* (sky130_fd_sc_hd__buf_4) serves a, b$$' $(SEPARATION_CASE_DIR)/shared.log
 
 # Slack and electrical checks alone, in a folder of their own, between layouts.
 slack-signoff: $(FINAL_DEF) $(FINAL_GDS)

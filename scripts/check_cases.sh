@@ -55,6 +55,12 @@ expect_failure clock_shared_buffer "clock cell clock_leaf_1 (sky130_fd_sc_hd__cl
 expect_pass clock_per_copy \
   python3 "$scripts/check_separation.py" "$root/tests/cases/clock_per_copy.def" "$views" --clock-ports clk
 
+# reset ownership
+expect_failure reset_shared_buffer "reset cell reset_buffer_1 (sky130_fd_sc_hd__buf_4) serves a, b" \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/reset_shared_buffer.def" "$views" --reset-ports rst_n
+expect_pass reset_per_copy \
+  python3 "$scripts/check_separation.py" "$root/tests/cases/reset_per_copy.def" "$views" --reset-ports rst_n
+
 # utilization report
 expect_failure utilization_unknown_cell "no LEF view of sky130_fd_sc_hd__nand2_9" \
   python3 "$scripts/report_utilization.py" "$views" "$root/tests/cases/utilization_unknown_cell.def"

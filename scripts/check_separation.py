@@ -3,7 +3,7 @@
 # check_separation.py : distance between redundant copies on a layout
 # ============================================================================
 """Measures every voted triple and every per-copy cell on a placed or routed DEF,
-and finds the copy that each cell of the clock trees serves."""
+and finds the copy that each cell of the clock and reset trees serves."""
 
 import argparse
 import math
@@ -111,11 +111,60 @@ def reset_tree(design, netlist, owner):
     return candidates
 
 
+# ---------------------------------------------------------------- reset trees from the ports
+SHARED = "shared"
+RESET_PINS = ("RESET_B", "SET_B")
+
+
+def reset_owners(design, netlist, ports, owner):
+    """Copies whose register resets lie below each cell between the reset
+    ports and the reset pins of registers, or 'shared' for a register of no
+    copy. Data pins are no part of a reset tree, and antenna diodes reset
+    nothing."""
+    library = design.library
+    nets = []
+    for port in ports:
+        pin = design.pins.get(port)
+        if pin is None or pin.net is None:
+            raise LayoutError(f"no reset port {port} in {design.path}")
+        nets.append(pin.net)
+
+    reached = set()
+    while nets:
+        net = nets.pop()
+        for inst, pin in netlist.loads[net]:
+            if inst in reached:
+                continue
+            master = design.components[inst].master
+            cls = library.macro(master).cls
+            if SEQUENTIAL.match(master) or cls.startswith("BLOCK") or cls == "CORE ANTENNACELL":
+                continue
+            reached.add(inst)
+            nets.extend(netlist.outputs_of[inst])
+
+    owners = {}
+
+    def serves(inst):
+        if inst in owners:
+            return owners[inst]
+        found = owners[inst] = set()
+        for net in netlist.outputs_of[inst]:
+            for load, pin in netlist.loads[net]:
+                if load in reached:
+                    found |= serves(load)
+                elif pin in RESET_PINS and SEQUENTIAL.match(design.components[load].master):
+                    found.add(owner.get(load) or SHARED)
+        return found
+
+    for inst in reached:
+        serves(inst)
+    return {inst: found for inst, found in owners.items() if found}
+
+
 # ---------------------------------------------------------------- clock trees
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+"
                       r"|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
-SHARED = "shared"
 
 
 def clock_owners(design, netlist, ports, owner):
@@ -191,6 +240,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--clock-ports", nargs="+", default=[],
                         help="ports whose clock trees must serve one copy a cell")
+    parser.add_argument("--reset-ports", nargs="+", default=[],
+                        help="ports whose reset trees must serve one copy a cell")
     args = parser.parse_args()
 
     try:
@@ -277,6 +328,13 @@ def main():
         for distance, name, other in sorted(close_pairs)[:50]:
             failures.append(f"cells {name} ({per_copy[name]}) and {other} ({per_copy[other]}) {distance:.2f} um apart")
 
+        reset = reset_owners(design, netlist, args.reset_ports, owner)
+        shared_reset = sorted(name for name, found in reset.items() if len(found - {SHARED}) > 1)
+        reset_failures = []
+        for name in shared_reset[:50]:
+            found = ", ".join(sorted(reset[name]))
+            reset_failures.append(f"reset cell {name} ({design.components[name].master}) serves {found}")
+
         closest_clock = closest_across_copies(design, clock_cells)
         clock_failures = []
         for name in sorted(mixed_clock)[:50]:
@@ -321,8 +379,23 @@ def main():
         else:
             lines.append(f"closest clocks    {closest_clock[0]:.2f} um ({closest_clock[1]} and {closest_clock[2]})")
         lines.append(f"mixed clock cells {len(mixed_clock)}")
+    if args.reset_ports:
+        served = defaultdict(int)
+        for found in reset.values():
+            if len(found - {SHARED}) > 1:
+                served["copies"] += 1
+            elif len(found) > 1:
+                served["mixed"] += 1
+            else:
+                served[next(iter(found))] += 1
+        lines += [
+            f"reset ports       {', '.join(args.reset_ports)}",
+            f"reset tree cells  a {served['a']}, b {served['b']}, c {served['c']}, no copy {served[SHARED]},"
+            f" a copy and no copy {served['mixed']}, more than one copy {served['copies']}",
+        ]
     lines += failures[:100]
     lines += clock_failures
+    lines += reset_failures
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -340,6 +413,13 @@ def main():
             status = 1
         else:
             print("CHECK PASS clock ownership")
+    if args.reset_ports:
+        if shared_reset:
+            print(f"CHECK FAIL reset ownership: {len(shared_reset)} reset-tree cells serve more than one copy,"
+                  f" first {shared_reset[0]}")
+            status = 1
+        else:
+            print("CHECK PASS reset ownership")
     return status
 
 
