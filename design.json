@@ -3,6 +3,7 @@
   "files": [
     "rtl/uld_pkg.sv",
     "rtl/uld_tmr_reg.sv",
+    "rtl/uld_gated_tmr_reg.sv",
     "rtl/uld_clock_gate.sv",
     "rtl/uld_sync.sv",
     "rtl/uld_reset_sync.sv",
@@ -69,7 +70,8 @@
       "+test=lanes",
       "+test=inject_reset",
       "+test=inject_sram",
-      "+test=corrections"
+      "+test=corrections",
+      "+test=inject_repair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,14 +92,16 @@ Section numbers refer to the specification.
        aggregator stall the tag entries are never rewritten, so a second upset
        flips a vote.
      - Serious
-     - Mismatch counters count rising edges, gated registers are loaded before
-       use, and one tag entry is rewritten from its own vote on every idle
-       write cycle (sections 4.3 and 8).
+     - Mismatch counters count rising edges, and a disagreement of a gated
+       register's copies opens its gates, so the tag entries, the SRAM
+       capture registers, an idle Chien search and a disabled lane's
+       receiver rewrite the upset copy on the next edge (sections 4.3
+       and 8).
      - Run test=inject_reset on a gated unit and on the tag store during a
-       long stall, with the counts as specified (done, signoff-01). Run
-       test=workload, which bounds the wait of a tag entry for its rewrite
-       under four full lanes at 72 cycles (done, not yet in a sign-off
-       record).
+       long stall, and run test=inject_repair, with two copies of a stalled
+       lane's tag store reset 16 cycles apart and four resets of an idle
+       frame buffer, each counted (both fail on the RTL before the repair;
+       run repair-01).
    * - R6
      - Injection by one XOR per state bit costs 2,800 to 5,600 cells (7 to 14%
        of the block) and puts a gate in every loop.

@@ -548,15 +548,13 @@ buffers is single (section 4).
 12.2 Redundancy
 ---------------
 
-A tag entry is repaired only when the background rewrite reaches it, at most
-72 cycles later under the sustained four-lane workload, and a second upset in
-another copy of that entry within that time outvotes the good copy
-(specification, section 4.3). An upset in a frame buffer's port 1 capture
-registers keeps its mismatch flag high until those registers reload.
+An upset of a gated register that comes less than the enable path's delay
+before an edge is rewritten one edge later than in an ungated register
+(specification, sections 8 and 16.8.1, and design review, finding P2).
 
-In revision B, an upset of a gated register that comes less than the enable
-path's delay before an edge is rewritten one edge later than in an ungated
-register (specification, section 16.8.1, and design review, finding P2).
+The wires from the ``clk``, ``rst_n`` and ``hresetn`` pins to their per-copy
+buffers, and the chip's drivers ahead of them, serve all three copies
+(specification, section 8).
 
 Revision A's AHB slave holds a request that shift mode leaves high while it
 is idle, and its next read then waits for ever unless ``hresetn`` is pulsed
@@ -604,13 +602,6 @@ a frame only when a lane is disabled in the very cycle that a header is
 accepted. The testbench is locked for release 1.1, so these four stand in
 ``signoff/pending``. Release 1.0's documents listed revision A's survivors
 only, and not the four of revision B.
-
-12.4 Testbench
---------------
-
-The testbench bounds the tag rewrite from the ports with a margin of one
-cycle. A done write held back for up to 249 cycles raised the testbench's
-figure only to 73.
 
 13 Releases
 ===========

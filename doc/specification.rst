@@ -277,21 +277,16 @@ and a lane's frames are read in the order they were accepted.
 -------------
 
 Each slot has a tag entry holding the frame counter, the corrected-bit count,
-the uncorrectable flag and a done flag. Entries are written through one clock
-gate per entry and copy, and read through a voter. On every cycle without a
-write, one entry, in rotation, is rewritten from its own vote. Any 64 cycles
-without a write therefore rewrite every entry and repair an upset copy.
+the uncorrectable flag and a done flag. Each entry is a gated register of
+section 8, with one clock gate per entry and copy. The gates open on a write
+to the entry and whenever its copies disagree, and an entry that is not
+written loads its own vote, so an upset or reset copy is rewritten on the next
+edge. Both ports read the voted entries.
 
-Traffic cannot hold off this rewrite. A frame writes its entry twice: when
-its slot is opened at the header, and when it is done. A frame without errors
-is done at its last byte, and any other frame when the read-modify-write
-engine has written its corrections, within the bound of section 6. A lane
-takes at most one frame every 32 cycles, so any 72 consecutive cycles hold at
-most three openings and five done writes, which leaves 64 cycles for the
-rotation. Under the sustained four-lane workload of
-section 12, every entry is therefore rewritten at least once every 72 cycles.
-A second upset in another copy of an entry outvotes the good copy only if it
-comes within that interval.
+A frame writes its entry twice: when its slot is opened at the header, and
+when it is done. A frame without errors is done at its last byte, and any
+other frame when the read-modify-write engine has written its corrections,
+within the bound of section 6.
 
 5 Shared BCH decoder
 ====================
@@ -365,6 +360,15 @@ voter flags disagreement, each unit ORs and registers its flags, and the unit's
 vote-mismatch counter counts the rising edges of that flag. A disagreement that
 lasts counts once.
 
+Registers behind clock gates have one gate per copy, and a disagreement of
+their copies opens all three gates, so they are rewritten on the next edge as
+well. These are the tag entries (section 4.3), the frame buffers' SRAM
+capture registers and the Chien search, which load their vote while their
+own enable is low, and the lane receivers, whose gated registers take the
+values of their clear while the lane is disabled. An upset that falls less
+than the enable path's delay before an edge is rewritten one edge later
+(section 16.8.1).
+
 The core domain has one reset synchronizer per copy, and each copy's
 registers have their own reset tree. Mismatch counting starts 4 cycles after the
 core reset is released, so an ordinary reset leaves every counter at zero.
@@ -380,13 +384,20 @@ the voters repair that copy on the next edge. A shared tree would let one
 leaf buffer clock all three copies of a register twice in one cycle, and the
 copies would agree on the wrong value.
 
+The reset pins are split in the same way. ``rst_n`` and ``hresetn`` each
+drive one buffer per copy and nothing else, placed in that copy's band
+nearest the pin. The tree below each buffer serves only its copy: the reset
+synchronizer and its scan bypass for ``rst_n``, and the AHB slave's registers
+and synchronizers for ``hresetn``. A reset acts at once, without a clock
+edge, so a transient in a buffer shared by the copies would clear all three.
+
 The three copies of every voted flop, and of every per-copy clock gate,
 synchronizer, reset-tree buffer and clock-tree cell, are placed at least 10 um
 apart, following the spacing of redundant copies in the TriglaV reference
 (section 2.3). Combinational logic is single, so a transient on it can be
-captured by all three copies. This is a residual risk, and so is the wire
-from the ``clk`` pin to the three root buffers, together with the chip's clock
-driver ahead of it.
+captured by all three copies. This is a residual risk, and so are the wires
+from the ``clk``, ``rst_n`` and ``hresetn`` pins to their three buffers,
+together with the chip's drivers ahead of them.
 
 9 Clocks, resets and modes
 ==========================
@@ -817,8 +828,8 @@ Code Outcome                                      Tag bit
 
 The code of an accepted frame is written into bits 13 and 12 of its slot's tag
 entry (section 4.3), together with the counter, when the slot is taken. The
-read-modify-write engine's completion write and the idle rewrite keep it, as
-they keep the counter. The readout decodes it into tag bits 34 to 32, so at
+read-modify-write engine's completion write keeps it, as it keeps the
+counter. The readout decodes it into tag bits 34 to 32, so at
 most one of these bits is set, and tag bits 31 to 0 stay 0. A frame that is
 dropped or refused stores no code, but its outcome is still counted.
 
@@ -934,7 +945,7 @@ costs in run power-01 they take back 3.95 mW, which leaves an estimate of
 29.5 mW of clock power, and the tree that feeds the tag entries' gates came
 out 2.96 mW heavier than in release 1.0.
 
-Left out are the tag entries, whose rewrite takes one entry every cycle
+Left out are the tag entries, which have a gate per entry already
 (section 4.3), the lane receivers, which shift on every edge, and the
 readout's arrival data, whose enables would come from the lanes across the
 strip. The SRAM ports are left out as well, although 20.1 mW of their clock
@@ -1010,8 +1021,7 @@ pin order, SRAM places and power grid.
 
 The register map, reset values, tag format and counter meanings stay as in
 sections 10 and 16, so the testbench runs unchanged. The frame interval stays
-at 8 cycles or less, the tag rewrite bound of section 4.3 and every sign-off
-limit hold, and setup is met at ss with the 0.35 ns uncertainty, aiming at
+at 8 cycles or less, every sign-off limit holds, and setup is met at ss with the 0.35 ns uncertainty, aiming at
 0.25 ns in hand.
 
 16.9 Spare cells
@@ -1212,9 +1222,7 @@ Run             Cases
 =============== ==========================================================
 workload        Four phase-aligned full lanes with channel errors,
                 including three flagged words in one macro, the frame
-                interval, and the longest wait of a tag entry for its
-                rewrite (section 4.3), bounded from the lanes' bytes and
-                the deliveries
+                interval
 errors          BCH error patterns of 0 to 3 bits and more
 corrections     Corrections in every word and both macros
 lock            Lock, loss of lock and their settings, a constant payload
@@ -1237,6 +1245,12 @@ lanes           Disabled lanes, including a lane disabled with about 20
                 Each last frame is counted, and in revision B checked,
                 exactly when that loss is (section 3.3)
 inject_reset    Reset injection into every unit and copy
+inject_repair   Copies A, B, C and A of lane 0's frame buffer reset 1,000
+                cycles apart while the lane is idle after frames with
+                corrections, then, after a core reset, copies A and B
+                reset about 16 cycles apart while about 30 frames wait in
+                a stall. Every frame leaves unchanged, and each reset
+                counts one (section 11)
 inject_sram     SRAM upsets of one and two bits, the scrubber, and a stale
                 double error in a freed slot that a new frame reuses
 sequence        Revision B, the cases listed below
@@ -1305,8 +1319,7 @@ sync_error      ``MISS_LIMIT`` 3, ``SEQ_MISS_LIMIT`` 1, E at 10, and a sync
                 lane stays locked, and the frames after them are in
                 sequence.
 codes           Every outcome on frames with BCH corrections, delivered
-                after a stall long enough for the idle rewrite to pass
-                every tag entry. Tag bits 34 to 32 decode the code, and
+                after a stall. Tag bits 34 to 32 decode the code, and
                 tag bits 31 to 0 are 0.
 clear           After misses in every lane, ``COUNTER_CLEAR`` bit 0 leaves
                 the sequence counters and bit 1 clears them. Reads and

@@ -2,6 +2,8 @@ Revision B1 of uplink_decoder, release 1.2: the read-only REVISION register
 at 0x01C (specification, section 16.10). eco/revision_b1.mk applies this
 patch with patch -p1 after revision_b.patch and revision_b_power.patch. The
 layout takes it as a metal-only change on revision B's spare cells.
+
+diff -ruN a/rtl/uld_pkg.sv b/rtl/uld_pkg.sv
 --- a/rtl/uld_pkg.sv
 +++ b/rtl/uld_pkg.sv
 @@ -17,6 +17,9 @@
@@ -14,6 +16,7 @@ layout takes it as a metal-only change on revision B's spare cells.
  
    // ---------------------------------------------------------------- redundancy units
    localparam int UNIT_LANE_RX      = 0;
+diff -ruN a/rtl/uld_regs.sv b/rtl/uld_regs.sv
 --- a/rtl/uld_regs.sv
 +++ b/rtl/uld_regs.sv
 @@ -54,6 +54,7 @@
@@ -41,6 +44,7 @@ layout takes it as a metal-only change on revision B's spare cells.
        default:           low_word = 32'd0;
      endcase
    end
+diff -ruN a/tb/uplink_decoder_tb.sv b/tb/uplink_decoder_tb.sv
 --- a/tb/uplink_decoder_tb.sv
 +++ b/tb/uplink_decoder_tb.sv
 @@ -23,6 +23,7 @@
@@ -51,7 +55,7 @@ layout takes it as a metal-only change on revision B's spare cells.
    localparam logic [31:0] CTRL_RESET     = 32'h0000_001F;
    localparam logic [31:0] LOCK_CFG_RESET = 32'h0000_0302;
    localparam logic [31:0] CTRL_MASK      = 32'h0000_001F;
-@@ -1867,9 +1868,10 @@
+@@ -1796,9 +1797,10 @@
        expect_error(1'b1, unmapped[k], 3'd2);
      end
  

@@ -4,23 +4,10 @@ read-modify-write engines' arrival and queue registers, the readout's pair
 entries and the locator's holding registers. eco/revision_b.mk applies this
 patch with patch -p1 after revision_b.patch.
 
-diff --git a/design.json b/design.json
-index ffb4e03..4768989 100644
---- a/design.json
-+++ b/design.json
-@@ -3,6 +3,7 @@
-   "files": [
-     "rtl/uld_pkg.sv",
-     "rtl/uld_tmr_reg.sv",
-+    "rtl/uld_gated_tmr_reg.sv",
-     "rtl/uld_clock_gate.sv",
-     "rtl/uld_sync.sv",
-     "rtl/uld_reset_sync.sv",
-diff --git a/rtl/uld_bch_decoder.sv b/rtl/uld_bch_decoder.sv
-index 65ce824..d605efa 100644
+diff -ruN a/rtl/uld_bch_decoder.sv b/rtl/uld_bch_decoder.sv
 --- a/rtl/uld_bch_decoder.sv
 +++ b/rtl/uld_bch_decoder.sv
-@@ -47,6 +47,7 @@ module uld_bch_decoder
+@@ -47,6 +47,7 @@
    uld_locator u_locator (
      .clk            (clk),
      .rst_n          (locator_rst_n),
@@ -28,11 +15,10 @@ index 65ce824..d605efa 100644
      .syndrome_valid (syndrome_valid),
      .syndrome_slot  (syndrome_slot),
      .syndrome_value (syndrome_value),
-diff --git a/rtl/uld_control.sv b/rtl/uld_control.sv
-index 9a9a454..1923806 100644
+diff -ruN a/rtl/uld_control.sv b/rtl/uld_control.sv
 --- a/rtl/uld_control.sv
 +++ b/rtl/uld_control.sv
-@@ -93,6 +93,7 @@ module uld_control
+@@ -93,6 +93,7 @@
    uld_regs u_regs (
      .clk                     (clk),
      .rst_n                   (unit_rst_n[UNIT_REGS]),
@@ -40,92 +26,10 @@ index 9a9a454..1923806 100644
      .request_copies          (request_copies),
      .request_address         (request_address),
      .request_write           (request_write),
-diff --git a/rtl/uld_gated_tmr_reg.sv b/rtl/uld_gated_tmr_reg.sv
-new file mode 100644
-index 0000000..8739a71
---- /dev/null
-+++ b/rtl/uld_gated_tmr_reg.sv
-@@ -0,0 +1,75 @@
-+// ============================================================================
-+// uld_gated_tmr_reg.sv : triplicated register behind per-copy clock gates
-+// ============================================================================
-+module uld_gated_tmr_reg #(
-+  parameter int               WIDTH       = 1,
-+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
-+) (
-+  input  logic [2:0]       clk,
-+  input  logic [2:0]       rst_n,
-+  input  logic             test_enable,
-+  input  logic             enable,
-+  input  logic [WIDTH-1:0] d,
-+  output logic [WIDTH-1:0] q,
-+  output logic [2:0][WIDTH-1:0] copies,
-+  output logic             mismatch
-+);
-+
-+  logic [WIDTH-1:0] copy_a;
-+  logic [WIDTH-1:0] copy_b;
-+  logic [WIDTH-1:0] copy_c;
-+  logic             clock_enable;
-+  logic [2:0]       gated_clk;
-+
-+  // A disagreement opens every gate, so an upset copy is rewritten from the
-+  // vote on the next clock, as in an ungated register. d must hold the
-+  // voted value whenever enable is low.
-+  assign clock_enable = enable || mismatch;
-+
-+  // ---------------------------------------------------------------- gates
-+  uld_clock_gate u_gate_copy_a (
-+    .clk         (clk[0]),
-+    .enable      (clock_enable),
-+    .test_enable (test_enable),
-+    .gated_clk   (gated_clk[0])
-+  );
-+
-+  uld_clock_gate u_gate_copy_b (
-+    .clk         (clk[1]),
-+    .enable      (clock_enable),
-+    .test_enable (test_enable),
-+    .gated_clk   (gated_clk[1])
-+  );
-+
-+  uld_clock_gate u_gate_copy_c (
-+    .clk         (clk[2]),
-+    .enable      (clock_enable),
-+    .test_enable (test_enable),
-+    .gated_clk   (gated_clk[2])
-+  );
-+
-+  // ---------------------------------------------------------------- copies
-+  always_ff @(posedge gated_clk[0] or negedge rst_n[0]) begin
-+    if (!rst_n[0]) copy_a <= RESET_VALUE;
-+    else           copy_a <= d;
-+  end
-+
-+  always_ff @(posedge gated_clk[1] or negedge rst_n[1]) begin
-+    if (!rst_n[1]) copy_b <= RESET_VALUE;
-+    else           copy_b <= d;
-+  end
-+
-+  always_ff @(posedge gated_clk[2] or negedge rst_n[2]) begin
-+    if (!rst_n[2]) copy_c <= RESET_VALUE;
-+    else           copy_c <= d;
-+  end
-+
-+  assign copies[0] = copy_a;
-+  assign copies[1] = copy_b;
-+  assign copies[2] = copy_c;
-+
-+  // ---------------------------------------------------------------- vote
-+  assign q        = (copy_a & copy_b) | (copy_b & copy_c) | (copy_a & copy_c);
-+  assign mismatch = |((copy_a ^ copy_b) | (copy_b ^ copy_c));
-+
-+endmodule
-diff --git a/rtl/uld_lane_buffer.sv b/rtl/uld_lane_buffer.sv
-index 3a90dc6..2bc0d32 100644
+diff -ruN a/rtl/uld_lane_buffer.sv b/rtl/uld_lane_buffer.sv
 --- a/rtl/uld_lane_buffer.sv
 +++ b/rtl/uld_lane_buffer.sv
-@@ -168,6 +168,7 @@ module uld_lane_buffer
+@@ -168,6 +168,7 @@
    ) u_rmw (
      .clk                       (clk),
      .rst_n                     (rmw_rst_n),
@@ -133,11 +37,10 @@ index 3a90dc6..2bc0d32 100644
      .correction_valid          (correction_valid),
      .correction_lane           (correction_lane),
      .correction_slot           (correction_slot),
-diff --git a/rtl/uld_locator.sv b/rtl/uld_locator.sv
-index 27cf508..9c331d4 100644
+diff -ruN a/rtl/uld_locator.sv b/rtl/uld_locator.sv
 --- a/rtl/uld_locator.sv
 +++ b/rtl/uld_locator.sv
-@@ -6,6 +6,7 @@ module uld_locator
+@@ -6,6 +6,7 @@
  (
    input  logic                   clk,
    input  logic [2:0]             rst_n,
@@ -145,7 +48,7 @@ index 27cf508..9c331d4 100644
    input  logic [LANES-1:0]       syndrome_valid,
    input  logic [LANES-1:0][5:0]  syndrome_slot,
    input  logic [LANES-1:0][23:0] syndrome_value,
-@@ -65,13 +66,15 @@ module uld_locator
+@@ -65,13 +66,15 @@
        end
      end
  
@@ -168,11 +71,10 @@ index 27cf508..9c331d4 100644
      );
  
    end
-diff --git a/rtl/uld_readout.sv b/rtl/uld_readout.sv
-index d82c104..5c7d8b2 100644
+diff -ruN a/rtl/uld_readout.sv b/rtl/uld_readout.sv
 --- a/rtl/uld_readout.sv
 +++ b/rtl/uld_readout.sv
-@@ -6,6 +6,7 @@ module uld_readout
+@@ -6,6 +6,7 @@
  (
    input  logic                   clk,
    input  logic [2:0]             rst_n,
@@ -180,7 +82,7 @@ index d82c104..5c7d8b2 100644
    input  logic [LANES-1:0]       head_ready,
    input  logic [LANES-1:0][12:0] head_tag,
    output logic [LANES-1:0]       read_request,
-@@ -308,14 +309,23 @@ module uld_readout
+@@ -308,14 +309,23 @@
      .mismatch (state_mismatch[4])
    );
  
@@ -212,11 +114,10 @@ index d82c104..5c7d8b2 100644
  
    for (genvar n = 0; n < LANES; n++) begin : g_lane_out
      assign read_request[n] = request_out[n];
-diff --git a/rtl/uld_regs.sv b/rtl/uld_regs.sv
-index 2a16438..7161eec 100644
+diff -ruN a/rtl/uld_regs.sv b/rtl/uld_regs.sv
 --- a/rtl/uld_regs.sv
 +++ b/rtl/uld_regs.sv
-@@ -6,6 +6,7 @@ module uld_regs
+@@ -6,6 +6,7 @@
  (
    input  logic                       clk,
    input  logic [2:0]                 rst_n,
@@ -224,7 +125,7 @@ index 2a16438..7161eec 100644
    input  logic [2:0]                 request_copies,
    input  logic [9:0]                 request_address,
    input  logic                       request_write,
-@@ -496,13 +497,15 @@ module uld_regs
+@@ -496,13 +497,15 @@
          count_next = unit_count[unit];
      end
  
@@ -247,7 +148,7 @@ index 2a16438..7161eec 100644
      );
    end
  
-@@ -533,13 +536,15 @@ module uld_regs
+@@ -533,13 +536,15 @@
        assign count_next = saturating_add(lane_count[lane][counter], increment[counter],
                                           clear_lanes);
  
@@ -270,7 +171,7 @@ index 2a16438..7161eec 100644
        );
      end
  
-@@ -556,13 +561,15 @@ module uld_regs
+@@ -556,13 +561,15 @@
        assign count_next = saturating_add(sequence_count[lane][counter],
                                           {2'b00, sequence_event_seen[lane][counter]}, clear_lanes);
  
@@ -293,11 +194,10 @@ index 2a16438..7161eec 100644
        );
      end
  
-diff --git a/rtl/uld_rmw.sv b/rtl/uld_rmw.sv
-index 4a37a11..fe37fad 100644
+diff -ruN a/rtl/uld_rmw.sv b/rtl/uld_rmw.sv
 --- a/rtl/uld_rmw.sv
 +++ b/rtl/uld_rmw.sv
-@@ -8,6 +8,7 @@ module uld_rmw
+@@ -8,6 +8,7 @@
  ) (
    input  logic            clk,
    input  logic [2:0]      rst_n,
@@ -305,7 +205,7 @@ index 4a37a11..fe37fad 100644
    input  logic            correction_valid,
    input  logic [1:0]      correction_lane,
    input  logic [5:0]      correction_slot,
-@@ -60,17 +61,33 @@ module uld_rmw
+@@ -60,17 +61,33 @@
    logic [1:0]              lane_in;
    logic                    arrival_mismatch;
  
@@ -345,7 +245,7 @@ index 4a37a11..fe37fad 100644
    // ---------------------------------------------------------------- queue of two messages
    logic [1:0]              count_d;
    logic [1:0]              count;
-@@ -119,12 +136,27 @@ module uld_rmw
+@@ -119,12 +136,27 @@
      .clk (clocks), .rst_n (rst_n), .d (count_d), .q (count), .copies (), .mismatch (queue_mismatch[0])
    );
  
@@ -377,11 +277,10 @@ index 4a37a11..fe37fad 100644
    );
  
    // ---------------------------------------------------------------- head message fields
-diff --git a/rtl/uplink_decoder.sv b/rtl/uplink_decoder.sv
-index 4ed0a69..95397b1 100644
+diff -ruN a/rtl/uplink_decoder.sv b/rtl/uplink_decoder.sv
 --- a/rtl/uplink_decoder.sv
 +++ b/rtl/uplink_decoder.sv
-@@ -210,6 +210,7 @@ module uplink_decoder
+@@ -210,6 +210,7 @@
    uld_readout u_readout (
      .clk                     (clk),
      .rst_n                   (unit_rst_n[UNIT_READOUT]),

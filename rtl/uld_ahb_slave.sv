@@ -38,6 +38,7 @@ module uld_ahb_slave (
   logic [2:0]  clocks;
   logic [2:0]  resets;
 
+  // The layout gives each copy its own driver of hclk and hresetn.
   assign clocks = {3{hclk}};
   assign resets = {3{hresetn}};
 
@@ -52,42 +53,42 @@ module uld_ahb_slave (
 
   uld_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync_copy_a (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[0]),
     .d     (acknowledge_copies[0]),
     .q     (acknowledge_synced[0])
   );
 
   uld_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync_copy_b (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[1]),
     .d     (acknowledge_copies[1]),
     .q     (acknowledge_synced[1])
   );
 
   uld_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync_copy_c (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[2]),
     .d     (acknowledge_copies[2]),
     .q     (acknowledge_synced[2])
   );
 
   uld_sync #(.RESET_VALUE(1'b1)) u_ready_sync_copy_a (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[0]),
     .d     (core_ready_copies[0]),
     .q     (ready_synced[0])
   );
 
   uld_sync #(.RESET_VALUE(1'b1)) u_ready_sync_copy_b (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[1]),
     .d     (core_ready_copies[1]),
     .q     (ready_synced[1])
   );
 
   uld_sync #(.RESET_VALUE(1'b1)) u_ready_sync_copy_c (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (resets[2]),
     .d     (core_ready_copies[2]),
     .q     (ready_synced[2])
   );

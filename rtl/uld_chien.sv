@@ -58,8 +58,9 @@ module uld_chien
   localparam logic [3:1][7:0] CYCLE_STEP = {gf_alpha_pow(-3 * P), gf_alpha_pow(-2 * P), gf_alpha_pow(-P)};
 
   // ---------------------------------------------------------------- clocks
-  // Registers hold through the idle gaps and are all loaded on start, so a
-  // copy upset while the clock is stopped is overwritten before it is used.
+  // Registers hold through the idle gaps, where every next value equals the
+  // vote, so a disagreement opens the gates and repairs the copy on the next
+  // edge.
   logic       idle;
   logic       ready;
   logic       root_valid;
@@ -67,9 +68,10 @@ module uld_chien
   logic       start;
   logic       clock_enable;
   logic [2:0] search_clk;
+  logic [9:0] state_mismatch;
 
   assign start        = frame_valid && ready;
-  assign clock_enable = start || !idle || root_valid || done;
+  assign clock_enable = start || !idle || root_valid || done || (|state_mismatch);
 
   uld_clock_gate u_gate_copy_a (
     .clk         (clk),
@@ -115,7 +117,6 @@ module uld_chien
   logic [10:0]     result_info;
   logic [10:0]     result_info_next;
   logic            done_next;
-  logic [9:0]      state_mismatch;
 
   uld_tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) idle_q (
     .clk (search_clk), .rst_n (rst_n), .d (idle_next), .q (idle),

@@ -320,8 +320,7 @@ module uld_frame_buffer
   assign port0_address    = sram_p0_address;
 
   // ---------------------------------------------------------------- capture enables
-  // Each capture register is clocked only after a read of its macro port, so
-  // the data in front of it has settled and nothing but wire lies in its path.
+  // Each capture register is clocked only after a read of its macro port.
   logic [3:0] capture_enable;
   logic       readout_capture;
   logic       capture_stage_mismatch;
@@ -336,86 +335,52 @@ module uld_frame_buffer
   );
 
   // ---------------------------------------------------------------- capture registers
-  logic [2:0] port0_even_clk;
-  logic [2:0] port0_odd_clk;
-  logic [2:0] port1_even_clk;
-  logic [2:0] port1_odd_clk;
+  // A register between reads holds its vote, so a disagreement opens its
+  // gates and repairs the copy on the next edge.
   logic [3:0] capture_mismatch;
 
-  uld_clock_gate u_port0_even_gate_copy_a (
-    .clk (clk), .enable (capture_enable[3]), .test_enable (scan_en), .gated_clk (port0_even_clk[0])
-  );
-  uld_clock_gate u_port0_even_gate_copy_b (
-    .clk (clk), .enable (capture_enable[3]), .test_enable (scan_en), .gated_clk (port0_even_clk[1])
-  );
-  uld_clock_gate u_port0_even_gate_copy_c (
-    .clk (clk), .enable (capture_enable[3]), .test_enable (scan_en), .gated_clk (port0_even_clk[2])
-  );
-
-  uld_clock_gate u_port0_odd_gate_copy_a (
-    .clk (clk), .enable (capture_enable[2]), .test_enable (scan_en), .gated_clk (port0_odd_clk[0])
-  );
-  uld_clock_gate u_port0_odd_gate_copy_b (
-    .clk (clk), .enable (capture_enable[2]), .test_enable (scan_en), .gated_clk (port0_odd_clk[1])
-  );
-  uld_clock_gate u_port0_odd_gate_copy_c (
-    .clk (clk), .enable (capture_enable[2]), .test_enable (scan_en), .gated_clk (port0_odd_clk[2])
+  uld_gated_tmr_reg #(.WIDTH(32)) port0_even_capture_q (
+    .clk         (clocks),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (capture_enable[3]),
+    .d           (capture_enable[3] ? sram_even_p0_read_data : port0_read_data_even),
+    .q           (port0_read_data_even),
+    .copies      (),
+    .mismatch    (capture_mismatch[3])
   );
 
-  uld_clock_gate u_port1_even_gate_copy_a (
-    .clk (clk), .enable (capture_enable[1]), .test_enable (scan_en), .gated_clk (port1_even_clk[0])
-  );
-  uld_clock_gate u_port1_even_gate_copy_b (
-    .clk (clk), .enable (capture_enable[1]), .test_enable (scan_en), .gated_clk (port1_even_clk[1])
-  );
-  uld_clock_gate u_port1_even_gate_copy_c (
-    .clk (clk), .enable (capture_enable[1]), .test_enable (scan_en), .gated_clk (port1_even_clk[2])
-  );
-
-  uld_clock_gate u_port1_odd_gate_copy_a (
-    .clk (clk), .enable (capture_enable[0]), .test_enable (scan_en), .gated_clk (port1_odd_clk[0])
-  );
-  uld_clock_gate u_port1_odd_gate_copy_b (
-    .clk (clk), .enable (capture_enable[0]), .test_enable (scan_en), .gated_clk (port1_odd_clk[1])
-  );
-  uld_clock_gate u_port1_odd_gate_copy_c (
-    .clk (clk), .enable (capture_enable[0]), .test_enable (scan_en), .gated_clk (port1_odd_clk[2])
+  uld_gated_tmr_reg #(.WIDTH(32)) port0_odd_capture_q (
+    .clk         (clocks),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (capture_enable[2]),
+    .d           (capture_enable[2] ? sram_odd_p0_read_data : port0_read_data_odd),
+    .q           (port0_read_data_odd),
+    .copies      (),
+    .mismatch    (capture_mismatch[2])
   );
 
-  uld_tmr_reg #(.WIDTH(32)) port0_even_capture_q (
-    .clk      (port0_even_clk),
-    .rst_n    (rst_n),
-    .d        (sram_even_p0_read_data),
-    .q        (port0_read_data_even),
-    .copies   (),
-    .mismatch (capture_mismatch[3])
+  uld_gated_tmr_reg #(.WIDTH(32)) port1_even_capture_q (
+    .clk         (clocks),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (capture_enable[1]),
+    .d           (capture_enable[1] ? sram_even_p1_read_data : read_data[31:0]),
+    .q           (read_data[31:0]),
+    .copies      (),
+    .mismatch    (capture_mismatch[1])
   );
 
-  uld_tmr_reg #(.WIDTH(32)) port0_odd_capture_q (
-    .clk      (port0_odd_clk),
-    .rst_n    (rst_n),
-    .d        (sram_odd_p0_read_data),
-    .q        (port0_read_data_odd),
-    .copies   (),
-    .mismatch (capture_mismatch[2])
-  );
-
-  uld_tmr_reg #(.WIDTH(32)) port1_even_capture_q (
-    .clk      (port1_even_clk),
-    .rst_n    (rst_n),
-    .d        (sram_even_p1_read_data),
-    .q        (read_data[31:0]),
-    .copies   (),
-    .mismatch (capture_mismatch[1])
-  );
-
-  uld_tmr_reg #(.WIDTH(32)) port1_odd_capture_q (
-    .clk      (port1_odd_clk),
-    .rst_n    (rst_n),
-    .d        (sram_odd_p1_read_data),
-    .q        (read_data[63:32]),
-    .copies   (),
-    .mismatch (capture_mismatch[0])
+  uld_gated_tmr_reg #(.WIDTH(32)) port1_odd_capture_q (
+    .clk         (clocks),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (capture_enable[0]),
+    .d           (capture_enable[0] ? sram_odd_p1_read_data : read_data[63:32]),
+    .q           (read_data[63:32]),
+    .copies      (),
+    .mismatch    (capture_mismatch[0])
   );
 
   // ---------------------------------------------------------------- vote mismatch

@@ -64,7 +64,8 @@ module uld_lane_rx
   // The gated copies keep running for two edges after the enable falls, to
   // clear the control state and end the abort pulse, and the first edge after
   // it rises clears them again. Each gate takes its own copy of the enable
-  // registers.
+  // registers. A disagreement of the gated registers opens every gate, so a
+  // copy upset while the lane is off is repaired on the next edge.
   logic             enable;
   logic [2:0]       enable_copies;
   logic [1:0]       enable_delay;
@@ -72,6 +73,7 @@ module uld_lane_rx
   logic [2:0]       lane_clk;
   logic             clear;
   logic [1:0]       clock_mismatch;
+  logic [22:0]      register_mismatch;
 
   uld_tmr_reg #(.WIDTH(1)) enable_q (
     .clk ({3{clk}}), .rst_n (rst_n), .d (lane_enable), .q (enable),
@@ -85,21 +87,21 @@ module uld_lane_rx
 
   uld_clock_gate u_gate_copy_a (
     .clk         (clk),
-    .enable      (enable_copies[0] | enable_delay_copies[0][0] | enable_delay_copies[0][1]),
+    .enable      (enable_copies[0] | enable_delay_copies[0][0] | enable_delay_copies[0][1] | (|register_mismatch)),
     .test_enable (scan_en),
     .gated_clk   (lane_clk[0])
   );
 
   uld_clock_gate u_gate_copy_b (
     .clk         (clk),
-    .enable      (enable_copies[1] | enable_delay_copies[1][0] | enable_delay_copies[1][1]),
+    .enable      (enable_copies[1] | enable_delay_copies[1][0] | enable_delay_copies[1][1] | (|register_mismatch)),
     .test_enable (scan_en),
     .gated_clk   (lane_clk[1])
   );
 
   uld_clock_gate u_gate_copy_c (
     .clk         (clk),
-    .enable      (enable_copies[2] | enable_delay_copies[2][0] | enable_delay_copies[2][1]),
+    .enable      (enable_copies[2] | enable_delay_copies[2][0] | enable_delay_copies[2][1] | (|register_mismatch)),
     .test_enable (scan_en),
     .gated_clk   (lane_clk[2])
   );
@@ -145,7 +147,6 @@ module uld_lane_rx
   logic        clean_next;
   logic        abort_next;
   logic        syndrome_valid_next;
-  logic [22:0] register_mismatch;
 
   uld_tmr_reg #(.WIDTH(8)) lane_byte_q (
     .clk (lane_clk), .rst_n (rst_n), .d (lane_data), .q (lane_byte),

@@ -1,5 +1,5 @@
 // ============================================================================
-// uld_tag_store.sv : clock-gated slot tag entries with refresh
+// uld_tag_store.sv : clock-gated slot tag entries
 // ============================================================================
 module uld_tag_store
   import uld_pkg::*;
@@ -19,118 +19,60 @@ module uld_tag_store
 );
 
   // entry: counter [11:4], corrected bits [3:2], uncorrectable [1], done [0]
-  // The entries are voted and checked only at the two read ports, to keep a
-  // voter and a compare per stored bit out of the array.
-  logic [SLOTS-1:0][2:0][11:0] entry_copies;
-
-  // ---------------------------------------------------------------- refresh pointer
-  // An idle write port rewrites one entry from its own vote, so a copy hit
-  // by an upset is repaired within 64 idle cycles.
-  logic [5:0] refresh_slot_d;
-  logic [5:0] refresh_slot;
-  logic       refresh_mismatch;
-
-  assign refresh_slot_d = write_request ? refresh_slot : refresh_slot + 6'd1;
-
-  uld_tmr_reg #(.WIDTH(6)) refresh_slot_q (
-    .clk      ({3{clk}}),
-    .rst_n    (rst_n),
-    .d        (refresh_slot_d),
-    .q        (refresh_slot),
-    .copies   (),
-    .mismatch (refresh_mismatch)
-  );
+  logic [SLOTS-1:0][11:0] entry_votes;
+  logic [SLOTS-1:0]       entry_mismatch;
 
   // ---------------------------------------------------------------- write port
-  logic [5:0]       active_slot;
-  logic [2:0][11:0] active_copies;
-  logic [11:0]      active_entry;
-  logic             active_mismatch;
-  logic [11:0]      write_data;
+  logic [11:0] active_entry;
+  logic [11:0] write_data;
 
-  assign active_slot     = write_request ? write_slot : refresh_slot;
-  assign active_copies   = entry_copies[active_slot];
-  assign active_entry    = (active_copies[0] & active_copies[1]) | (active_copies[1] & active_copies[2]) |
-                           (active_copies[0] & active_copies[2]);
-  assign active_mismatch = |((active_copies[0] ^ active_copies[1]) | (active_copies[1] ^ active_copies[2]));
+  assign active_entry = entry_votes[write_slot];
 
   always_comb begin
-    if (!write_request)  write_data = active_entry;
-    else if (write_open) write_data = {write_counter, 4'b0000};
-    else                 write_data = {active_entry[11:4], write_bits, write_uncorrectable, 1'b1};
+    if (write_open) write_data = {write_counter, 4'b0000};
+    else            write_data = {active_entry[11:4], write_bits, write_uncorrectable, 1'b1};
   end
 
   // ---------------------------------------------------------------- entries
+  // A disagreement opens an entry's gates, so an upset or reset copy is
+  // rewritten from the entry's vote on the next edge.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
 
-    logic       enable;
-    logic [2:0] gated_clk;
+    logic select;
 
-    assign enable = (active_slot == 6'(slot));
+    assign select = write_request && (write_slot == 6'(slot));
 
-    uld_clock_gate u_gate_copy_a (
-      .clk         (clk),
-      .enable      (enable),
+    uld_gated_tmr_reg #(.WIDTH(12)) entry_q (
+      .clk         ({3{clk}}),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk[0])
-    );
-
-    uld_clock_gate u_gate_copy_b (
-      .clk         (clk),
-      .enable      (enable),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk[1])
-    );
-
-    uld_clock_gate u_gate_copy_c (
-      .clk         (clk),
-      .enable      (enable),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk[2])
-    );
-
-    uld_tmr_reg #(.WIDTH(12)) entry_q (
-      .clk      (gated_clk),
-      .rst_n    (rst_n),
-      .d        (write_data),
-      .q        (),
-      .copies   (entry_copies[slot]),
-      .mismatch ()
+      .enable      (select),
+      .d           (select ? write_data : entry_votes[slot]),
+      .q           (entry_votes[slot]),
+      .copies      (),
+      .mismatch    (entry_mismatch[slot])
     );
 
   end
 
   // ---------------------------------------------------------------- read port
-  logic [2:0][11:0] head_copies;
-  logic             head_mismatch;
-
-  assign head_copies   = entry_copies[head_slot];
-  assign head_entry    = (head_copies[0] & head_copies[1]) | (head_copies[1] & head_copies[2]) |
-                         (head_copies[0] & head_copies[2]);
-  assign head_mismatch = |((head_copies[0] ^ head_copies[1]) | (head_copies[1] ^ head_copies[2]));
+  assign head_entry = entry_votes[head_slot];
 
   // ---------------------------------------------------------------- mismatch flag
-  // A copy reset leaves many entries wrong, and the ports see them one at a
-  // time. The flag is held from the first disagreement to the end of a
-  // refresh sweep that finds none, so one event reads as one rising edge.
-  logic port_mismatch;
-  logic sweep_end;
-  logic seen;
-  logic alarm;
-  logic alarm_mismatch;
+  // Registered here, to keep the compare of every entry out of the unit's
+  // flag path.
+  logic entry_flag;
+  logic flag_mismatch;
 
-  assign port_mismatch = active_mismatch || head_mismatch;
-  assign sweep_end     = !write_request && (refresh_slot == 6'd63);
-
-  uld_tmr_reg #(.WIDTH(2)) alarm_q (
+  uld_tmr_reg #(.WIDTH(1)) mismatch_q (
     .clk      ({3{clk}}),
     .rst_n    (rst_n),
-    .d        ({port_mismatch || (seen && !sweep_end), port_mismatch || (sweep_end ? seen : alarm)}),
-    .q        ({seen, alarm}),
+    .d        (|entry_mismatch),
+    .q        (entry_flag),
     .copies   (),
-    .mismatch (alarm_mismatch)
+    .mismatch (flag_mismatch)
   );
 
-  assign mismatch = refresh_mismatch || alarm_mismatch || port_mismatch || alarm;
+  assign mismatch = entry_flag || flag_mismatch;
 
 endmodule

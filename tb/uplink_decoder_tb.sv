@@ -215,9 +215,6 @@ module uplink_decoder_tb;
   int             delivered_lanes     [$];
 
   // tag entry writes, as placed by the lanes and the deliveries
-  longint         tag_open_cycles   [LANES][$];
-  longint         tag_done_first    [LANES][$];
-  longint         tag_done_last     [LANES][$];
 
   // SRAM injection watch
   bit             sram_pending      [LANES];
@@ -486,7 +483,6 @@ module uplink_decoder_tb;
       serial_counter[lane]++;
       capture_droppable[lane] = drop_window[lane];
       accepted[lane]++;
-      tag_open_cycles[lane].push_back(cycle);
       if (first_accept_cycle < 0) first_accept_cycle = cycle;
     end
   endfunction
@@ -588,12 +584,7 @@ module uplink_decoder_tb;
         && payload === replace_word(entry.frame.payload, word, data);
   endfunction
 
-  // A clean frame's tag is done when its last byte is in. A frame with
-  // errors is done when its corrections are written, which the ports place
-  // only between its last byte and its delivery.
   function automatic void account(int lane, expectation_t entry);
-    tag_done_first[lane].push_back(entry.cycle);
-    tag_done_last[lane].push_back((entry.frame.decoded.syndromes == '0) ? entry.cycle : cycle);
     delivered[lane]++;
     delivered_total++;
     corrected_bits[lane] += entry.frame.decoded.bits;
@@ -958,9 +949,6 @@ module uplink_decoder_tb;
       tracker[lane].restart();
       tracker[lane].configure(2, 3);
       clear_lane_bookkeeping(lane);
-      tag_open_cycles[lane].delete();
-      tag_done_first[lane].delete();
-      tag_done_last[lane].delete();
     end
     foreach (expected_mismatch[u]) expected_mismatch[u] = 0;
     sticky_expected = 1'b0;
@@ -1200,64 +1188,12 @@ module uplink_decoder_tb;
   // ==========================================================================
   // Run: sustained workload
   // ==========================================================================
-  // The tag store rewrites one entry in rotation on every cycle without a
-  // write, so any stretch of cycles with 64 free ones has rewritten every
-  // entry. The function returns the shortest stretch that has 64 free cycles
-  // wherever it starts in the lane's stream. An open or a done counts as a
-  // write in every stretch that it may fall in, widened by the skew between
-  // the lane's bytes and the tag store. Frames are taken to leave within
-  // TAG_LOOK_BACK cycles of their last byte, which holds while the
-  // aggregator is always ready.
-  localparam int TAG_ENTRIES        = 64;
-  localparam int TAG_SKEW_CYCLES    = 4;
-  localparam int TAG_LOOK_BACK      = 1024;
-  localparam int TAG_REFRESH_CYCLES = 72;
-
-  function automatic int tag_refresh_cycles(int lane);
-    longint first;
-    longint last;
-    longint stop;
-    int     open_low;
-    int     open_high;
-    int     done_low;
-    int     done_high;
-    int     writes;
-    bit     enough;
-
-    if (tag_open_cycles[lane].size() == 0) return TAG_ENTRIES;
-    first = tag_open_cycles[lane][0];
-    last  = tag_open_cycles[lane][$];
-    foreach (tag_done_last[lane][k]) if (tag_done_last[lane][k] > last) last = tag_done_last[lane][k];
-
-    for (int length = TAG_ENTRIES; length < 4 * TAG_ENTRIES; length++) begin
-      enough    = 1'b1;
-      open_low  = 0;
-      open_high = 0;
-      done_low  = 0;
-      done_high = 0;
-      for (longint start = first - length; start <= last && enough; start++) begin
-        stop = start + length + TAG_SKEW_CYCLES;
-        while (open_high < tag_open_cycles[lane].size() && tag_open_cycles[lane][open_high] < stop) open_high++;
-        while (open_low < open_high && tag_open_cycles[lane][open_low] + TAG_SKEW_CYCLES < start) open_low++;
-        while (done_high < tag_done_first[lane].size() && tag_done_first[lane][done_high] < stop) done_high++;
-        while (done_low < done_high && tag_done_first[lane][done_low] + TAG_LOOK_BACK < start) done_low++;
-        writes = open_high - open_low;
-        for (int k = done_low; k < done_high; k++)
-          if (tag_done_last[lane][k] + TAG_SKEW_CYCLES >= start) writes++;
-        if (length - writes < TAG_ENTRIES) enough = 1'b0;
-      end
-      if (enough) return length;
-    end
-    return 4 * TAG_ENTRIES;
-  endfunction
-
   task automatic run_workload();
     localparam int FRAMES = 96;
     longint streaming_cycles;
     longint first_delivery;
     real    interval;
     real    delivery_interval;
-    int     refresh;
 
     // one frame per lane to confirm the lock, then the measured stream
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1281,13 +1217,6 @@ module uplink_decoder_tb;
     note($sformatf("delivery interval %0.3f cycles, last frame out %0d cycles after its last byte",
                    delivery_interval, last_delivery_cycle - last_capture_cycle));
     if (delivery_interval > 8.25) fail($sformatf("frames left every %0.3f cycles, expected 8", delivery_interval));
-
-    // longest wait for the rewrite of a tag entry
-    refresh = 0;
-    for (int lane = 0; lane < LANES; lane++) if (tag_refresh_cycles(lane) > refresh) refresh = tag_refresh_cycles(lane);
-    $display("FIGURE tag_refresh_max_cycles %0d", refresh);
-    if (refresh > TAG_REFRESH_CYCLES)
-      fail($sformatf("a tag entry may wait %0d cycles for its rewrite, expected %0d at most", refresh, TAG_REFRESH_CYCLES));
     finish_run();
   endtask
 
@@ -2399,10 +2328,9 @@ module uplink_decoder_tb;
     wait_cycles(300);
     expect_mismatch(UNIT_CHIEN, 1, "an upset of the idle Chien search");
 
-    // Tag entries wait out a long stall, and the rotation must repair copy A
-    // before copy C is hit, or two copies outvote the third. The SRAM read
-    // captures of the unit stay apart until their next read, so the second
-    // upset may fall inside the first disagreement and add no count.
+    // Tag entries wait out a long stall while copies A and C are hit about
+    // 400 cycles apart. Copy A must be whole again before copy C is hit, or the
+    // two outvote the third, and each upset counts on its own.
     ready_mode = READY_STALL;
     wait_cycles(300);
     inject_reset(5, 0);
@@ -2414,8 +2342,7 @@ module uplink_decoder_tb;
     ready_mode = READY_RANDOM;
     wait_cycles(300);
     read_mismatch(5, count);
-    if (count < 1 || count > 2)
-      fail($sformatf("MISMATCH[5] reads %0d after two upsets in a stall, expected 1 or 2", count));
+    if (count != 2) fail($sformatf("MISMATCH[5] reads %0d after two upsets in a stall, expected 2", count));
     expected_mismatch[5] = count;
     check_mismatch_counters();
     reg_write(ADDRESS_COUNTER_CLEAR, 32'h0000_0001);
@@ -2469,6 +2396,74 @@ module uplink_decoder_tb;
     if (value[7:4] !== 4'h0) fail("bench timing: the initial fill ended before the scrubber upsets");
     wait_buffer_ready(1'b0);
     check_mismatch_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: repair of stored copies
+  // ==========================================================================
+  localparam int UNIT_FRAME_BUFFER = 4;
+
+  // Port 0's capture registers load only on an engine read, and an idle lane
+  // makes none, so a reset copy there is left for the voters to repair.
+  task automatic idle_capture_upsets();
+    int copies [4];
+    copies = '{0, 1, 2, 0};
+
+    // frames with three corrections each, then an idle lane
+    push_clean(0, 1);
+    repeat (20) push_frame(0, word_errors(random.below(2), 2 + random.below(3), 5 + random.below(3)));
+    drain();
+
+    foreach (copies[k]) begin
+      inject_reset(UNIT_FRAME_BUFFER, copies[k]);
+      expected_mismatch[UNIT_FRAME_BUFFER]++;
+      wait_cycles(1000);
+      expect_mismatch(UNIT_FRAME_BUFFER, expected_mismatch[UNIT_FRAME_BUFFER],
+                      $sformatf("upset %0d of idle lane 0's frame buffer", k + 1));
+    end
+    check_lane_counters();
+    check_mismatch_counters();
+  endtask
+
+  // Copies A and B of lane 0's frame buffer are reset about 16 cycles apart
+  // while its frames wait out a stall. Every tag entry must be whole again
+  // before the second reset, or the two reset copies outvote copy C.
+  task automatic stalled_tag_upsets();
+    logic [31:0] value;
+    bit          error;
+    int          count;
+
+    // a fresh core, then lane 0 alone into a stall
+    assert_core_reset();
+    wait_cycles(10);
+    release_core();
+    do ahb_transfer(1'b0, ADDRESS_STATUS, 32'd0, 3'd2, value, error);
+    while (error);
+    wait_buffer_ready(1'b0);
+
+    // A reset tag entry reads counter 0, so the counters are kept clear of it.
+    set_counter(0, 8'h80);
+    stream_profile[0] = PROFILE_CLEAN;
+    ready_mode = READY_STALL;
+    wait_cycles(1000);
+
+    inject_reset(UNIT_FRAME_BUFFER, 0);
+    inject_reset(UNIT_FRAME_BUFFER, 1);
+    wait_cycles(200);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(600);
+
+    read_mismatch(UNIT_FRAME_BUFFER, count);
+    if (count != 2)
+      fail($sformatf("MISMATCH[%0d] reads %0d after upsets of copies A and B in a stall, expected 2",
+                     UNIT_FRAME_BUFFER, count));
+    expected_mismatch[UNIT_FRAME_BUFFER] = count;
+  endtask
+
+  task automatic run_inject_repair();
+    idle_capture_upsets();
+    stalled_tag_upsets();
+    finish_run();
   endtask
 
   // ==========================================================================
@@ -3058,6 +3053,8 @@ module uplink_decoder_tb;
 `ifdef ULD_COPY_UPSETS
     known |= (test_name == "copy_upsets");
 `endif
+    // on a line of its own, so that the revision patches still apply
+    known |= (test_name == "inject_repair");
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
@@ -3110,6 +3107,11 @@ module uplink_decoder_tb;
   initial begin : inject_reset_run
     wait (test_started);
     if (test_name == "inject_reset") run_inject_reset();
+  end
+
+  initial begin : inject_repair_run
+    wait (test_started);
+    if (test_name == "inject_repair") run_inject_repair();
   end
 
   initial begin : inject_sram_run
