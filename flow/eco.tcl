@@ -281,10 +281,29 @@ proc net_reach {net} {
   return $reach
 }
 
+# Repair puts repeaters where their wires went round, and a repeater on one
+# copy's reset or clock tree then joins that copy's group wherever it stands.
+# Such a cell is legalized into its bands with the split cells of the round.
+proc cells_outside_regions {} {
+  set outside {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} { continue }
+    set box [$inst getBBox]
+    set inside 0
+    foreach region [[$group getRegion] getBoundaries] {
+      if {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax] &&
+          [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax]} { set inside 1; break }
+    }
+    if {!$inside} { lappend outside $inst }
+  }
+  return $outside
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   set pins [openroad_slew_pins $round]
   puts "eco: round $round, [llength $pins] pins over [expr {$split_share * 100}]% of the slew limit by OpenROAD's timer"
-  if {[llength $pins] == 0} { break }
+  if {[llength $pins] == 0 && [llength [cells_outside_regions]] == 0} { break }
   if {$round == 4} {
     puts "eco: left over the share after three rounds: [join $pins {, }]"
     break
@@ -326,6 +345,14 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts "eco: round $round mended [llength $split_cells] nets"
   puts "eco: [group_copies] cells joined their copy's bands"
+  foreach inst [cells_outside_regions] {
+    puts "eco: [$inst getName] stands outside its copy's bands and is legalized into them"
+    lappend split_cells $inst
+    foreach iterm [$inst getITerms] {
+      set touched [$iterm getNet]
+      if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL"} { lappend split_nets $touched }
+    }
+  }
   set movable [dict create]
   foreach inst $split_cells { dict set movable $inst 1 }
   set locked {}
