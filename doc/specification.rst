@@ -624,11 +624,15 @@ Header lock checks the counter (3.1)        Second review, finding S2
 AHB crossing registers without reset (9)    Second review, finding S3
 Unit reset release registers (9)            Recovery checks in run route-06
 Unit resets held by ``scan_en`` in shift    ``rst_n`` bound in run route-08
+Gated registers repaired on the next edge   Failing testbench run
+(4.3, 8)                                    ``inject_repair``, run repair-01
 =========================================== ===================================
 
-With them, synthesis counts 72,802 cells, 22,833 flip-flops and 945,468 um2
-of standard cells (run route-08), and the frozen outline gives 43.16%
-utilization at the floorplan.
+With the first four, synthesis counted 72,802 cells, 22,833 flip-flops and
+945,468 um2 of standard cells (run route-08), and the frozen outline gave
+43.16% utilization at the floorplan. With all five it counts 80,238 cells,
+22,737 flip-flops and 1,003,060 um2 (run repair-01), at 44.14%, and the
+floorplan check holds revision A to 44.1% with 0.5% either side.
 
 14.2 Macros
 -----------
@@ -881,8 +885,10 @@ Synthesis of revision B (run rev-b-01) counts 80,574 cells, 25,401
 flip-flops (2,568 added) and 1,051,697 um2 of standard cells, and the
 utilization script reads 45.12% at the floorplan in the frozen core. With
 the slave change of section 16.7 (run rev-b-02) synthesis counts 80,688 cells
-and 25,401 flip-flops, at 45.11%. The floorplan check holds revision B to
-45.1% with the same 0.5% either side as revision A's 43%.
+and 25,401 flip-flops, at 45.11%. With the gated registers repaired on the
+next edge (section 8, run repair-01) it counts 90,892 cells and 25,305
+flip-flops, at 45.97% without the spare cells. The floorplan check holds
+revision B to 46.0% with the same 0.5% either side as revision A.
 
 16.7 AHB request after shift mode
 ---------------------------------
@@ -1106,18 +1112,17 @@ left out where any of its groups would meet an SRAM or its halo, and where
 a copy has fewer than 20 registers placed within 126 um across and one
 period up or down. Spares in the empty corners of the strip would serve no
 change, and they stretched every copy's clock tree to them (run spares-02).
-The table below gives the pool of revision B's layout of release 1.2 (run
-signoff-11).
+The table below gives the pool of revision B's layout (run repair-01).
 
 =========================================  ============================
 Item                                       Value
 =========================================  ============================
-Sites                                      125 (112 on SRAMs, 117 empty)
-Groups                                     375
-Cells                                      4,626 (126 flip-flops, 750 tie cells)
-Area                                       34,597 um2
-Utilization at the floorplan, spares out   44.86%
-Utilization at the floorplan, spares in    45.42%
+Sites                                      127 (112 left out on SRAMs, 115 empty)
+Groups                                     381
+Cells                                      4,701 (129 flip-flops)
+Area                                       35,182 um2
+Utilization at the floorplan, spares out   45.97%
+Utilization at the floorplan, spares in    46.54%
 =========================================  ============================
 
 Measured along the axes, half the registers have a group of their copy
@@ -1125,7 +1130,7 @@ within 71 um, 95% within 130 um and 99% within 197 um (run spares-05). The
 146 registers farther than 250 um stand mostly in the AHB slave along the
 west edge, up to 1.1 mm from a group. A spare flop of the same copy lies
 within 156 um of half the registers, 363 um of 95% and 454 um of 99% (run
-signoff-11). A change of the size of the ``REVISION`` register takes five
+metal-02, on the layout before run repair-01). A change of the size of the ``REVISION`` register takes five
 groups of each copy (section 16.10.2).
 
 16.9.4 Connections
@@ -1141,10 +1146,10 @@ register of its copy that is clocked from ``clk`` and is no synchronizer
 stage, so the tree builder takes it as a sink of that copy's clock tree
 (section 15) and it leaves reset at 0. Its scan enable is ``scan_en``, and
 the chain stitching puts it into a chain of its copy by location, so the
-eight chains hold 25,527 flops (run signoff-11). Each clocked spare flop
+eight chains hold 25,434 flops (run repair-01). Each clocked spare flop
 costs clock power on every edge: with a flop at each of the 125 sites
 revision B drew 175.32 mW, over its goal of 175 mW (run signoff-10), so
-flops stand at one site in three, 42 a copy. Once used, only its D is moved
+flops stand at one site in three, 43 a copy in run repair-01. Once used, only its D is moved
 onto the new logic in metal. It stays on its trees and in its chain, so the
 clock tree, the reset trees and the chains do not change.
 

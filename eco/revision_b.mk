@@ -14,8 +14,8 @@ REV_B_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B_BUILD) DESIGN_JSON=$(R
   SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b \
   FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION) SPARE_CELLS=1
 # Revision B's utilization at the floorplan in revision A's frozen outline
-# (specification, section 16: 45.1%). The spare cells come with placement.
-REV_B_UTILIZATION := 45.1
+# (specification, section 16.6: 46.0%). The spare cells come with placement.
+REV_B_UTILIZATION := 46.0
 
 # ---------------------------------------------------------------- sources
 $(STAMPS)/rev-b-src: FORCE

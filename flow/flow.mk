@@ -13,9 +13,10 @@ CLOCK_PORTS   := clk hclk
 # stage gives each copy its own driver, so only its layouts and later ones
 # are checked for reset cells shared by the copies.
 RESET_PORTS   := rst_n hresetn
-# Utilization at the floorplan in percent: revision A's outline was sized for
-# 43%; revision B's make passes the specification's figure for it.
-FLOORPLAN_UTILIZATION ?= 43
+# Utilization at the floorplan in percent (specification, section 14.1):
+# revision A's outline was sized for 43% and holds 44.1% of today's netlist;
+# revision B's make passes the specification's figure for it.
+FLOORPLAN_UTILIZATION ?= 44.1
 
 # ---------------------------------------------------------------- reports
 .PHONY: layout-report
