@@ -34,17 +34,30 @@ set revision_bits  8
 # ---------------------------------------------------------------- voted inputs
 # The decoder of each copy reads the voted word address, request and
 # request-seen, as the RTL does: the majority cells behind the three copies.
+# Hold repair may put buffers between a copy and its voter, so the search
+# follows buffers.
+proc majority_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__maj3_[0-9]+$} $master]} {
+      lappend found $inst
+    } elseif {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend found {*}[majority_loads $output] }
+    }
+  }
+  return $found
+}
+
 proc voter_output {copies} {
   set loads {}
   foreach name $copies {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "metal eco: no net $name" }
-    set found {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {__maj3_[0-9]+$} [[$inst getMaster] getName]]} { lappend found $inst }
-    }
-    lappend loads $found
+    lappend loads [majority_loads $net]
   }
   set common {}
   foreach inst [lindex $loads 0] {
@@ -127,13 +140,12 @@ proc nearest_groups {groups letter point count {taken {}}} {
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
-# A hold buffer that drives only this D pin is left out of the path: the new
-# gate delays the data as much, and the buffer stays where it is with its
-# output open.
+# A hold buffer in front of the D pins is left out of the path: the new gate
+# delays the data as much, and the buffer stays where it is, with its output
+# open once every copy's gate has taken its input.
 proc skip_hold_buffer {net} {
   set driver [driver_of $net]
-  set loads [llength [$net getITerms]]
-  if {![string match hold* [$driver getName]] || $loads != 2} { return $net }
+  if {![string match hold* [$driver getName]]} { return $net }
   set input [[$driver findITerm A] getNet]
   touch $input
   puts $::used_report "hold buffer [$driver getName] left out of [$net getName]"
@@ -199,7 +211,9 @@ foreach letter {a b c} {
 
   # The decoder stands by the voters that feed it, and its buffer drives the
   # hit across to the value gates, which stand by the response flops.
-  set decoder_sites [nearest_groups $groups $letter [centre $voters] 2]
+  set first_site [nearest_groups $groups $letter [centre $voters] 1]
+  set first_gate [dict get $groups $letter $first_site nand2_2_0]
+  set decoder_sites [concat $first_site [nearest_groups $groups $letter [centre [list $first_gate]] 1 $first_site]]
   set value_sites [nearest_groups $groups $letter [centre $flops] 3 $decoder_sites]
   foreach site [concat $decoder_sites $value_sites] { release_group [dict get $groups $letter $site] }
   lassign [lmap site $decoder_sites {dict get $groups $letter $site}] d0 d1
@@ -208,6 +222,7 @@ foreach letter {a b c} {
 
   # address 0x01C (word 7) with the request's first cycle
   set upper  [new_net $prefix.upper]
+  set middle_near [new_net $prefix.middle_near]
   set middle [new_net $prefix.middle]
   set lower  [new_net $prefix.lower]
   set both   [new_net $prefix.both]
@@ -215,7 +230,7 @@ foreach letter {a b c} {
   set hit    [new_net $prefix.hit]
   set decoder [list \
     [dict get $d0 nor4_1_0]  {A 9 B 8 C 7 D 6} $upper \
-    [dict get $d1 nor4_1_0]  {A 5 B 4 C 3 D seen} $middle \
+    [dict get $d1 nor4_1_0]  {A 5 B 4 C 3 D seen} $middle_near \
     [dict get $d0 nand4_1_0] {A 2 B 1 C 0 D request} $lower]
   foreach {inst inputs output} $decoder {
     foreach {pin source} $inputs {
@@ -227,6 +242,8 @@ foreach letter {a b c} {
     }
     attach $inst Y $output
   }
+  attach [dict get $d1 buf_4_0] A $middle_near
+  attach [dict get $d1 buf_4_0] X $middle
   attach [dict get $d0 nand2_2_0] A $upper
   attach [dict get $d0 nand2_2_0] B $middle
   attach [dict get $d0 nand2_2_0] Y $both
@@ -236,7 +253,7 @@ foreach letter {a b c} {
   attach [dict get $d0 buf_4_0] A $near
   attach [dict get $d0 buf_4_0] X $hit
   set logic [list [dict get $d0 nor4_1_0] [dict get $d1 nor4_1_0] [dict get $d0 nand4_1_0] \
-    [dict get $d0 nand2_2_0] [dict get $d0 nor2_2_0] [dict get $d0 buf_4_0]]
+    [dict get $d0 nand2_2_0] [dict get $d0 nor2_2_0] [dict get $d0 buf_4_0] [dict get $d1 buf_4_0]]
 
   # Value bits: each takes an a21o (hit AND constant, OR the old data) or the
   # mux2 (constant on a hit), the slot of the three value groups that adds
@@ -298,6 +315,7 @@ foreach letter {a b c} {
   incr used [expr {[llength $logic] + $revision_bits + [llength $value_sites]}]
   puts "metal eco: copy $letter decoder in groups [join $decoder_sites {, }], value gates in groups [join $value_sites {, }]"
 }
+
 close $used_report
 
 # Spares left unused keep their holds.
