@@ -1249,7 +1249,8 @@ lanes           Disabled lanes, including a lane disabled with about 20
                 while a fourth lane, one cycle behind, loses its lock.
                 Each last frame is counted, and in revision B checked,
                 exactly when that loss is (section 3.3)
-inject_reset    Reset injection into every unit and copy
+inject_reset    Reset injection into every unit and copy, and three resets
+                of each disabled lane's receiver, each counted
 inject_repair   Copies A, B, C and A of lane 0's frame buffer reset 1,000
                 cycles apart while the lane is idle after frames with
                 corrections, then, after a core reset, copies A and B

@@ -2307,15 +2307,22 @@ module uplink_decoder_tb;
     ready_percent = 85;
     wait_cycles(400);
 
-    // a disabled lane keeps its receiver's clocks stopped
-    timed_ctrl(3, 32'h0000_0017);
-    wait_cycles(40);
-    inject_reset(3, 0);
-    expected_mismatch[3] = 1;
-    wait_cycles(100);
-    timed_ctrl(3, 32'h0000_001F);
-    wait_cycles(200);
-    expect_mismatch(3, 1, "an upset of a disabled lane");
+    // A disabled lane keeps its receiver's clocks stopped, and a disagreement
+    // opens each copy's gate: copy C, reset twice, counts twice in every lane.
+    for (int lane = 0; lane < LANES; lane++) begin
+      timed_ctrl(lane, 32'h0000_001F & ~(32'd1 << lane));
+      wait_cycles(40);
+      inject_reset(lane, 0);
+      wait_cycles(100);
+      inject_reset(lane, 2);
+      wait_cycles(100);
+      inject_reset(lane, 2);
+      expected_mismatch[lane] = 3;
+      wait_cycles(100);
+      expect_mismatch(lane, 3, "three upsets of a disabled lane");
+      timed_ctrl(lane, 32'h0000_001F);
+      wait_cycles(200);
+    end
 
     // the Chien search sleeps between frames with errors
     for (int lane = 0; lane < LANES; lane++) stream_profile[lane] = PROFILE_CLEAN;
