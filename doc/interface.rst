@@ -126,7 +126,11 @@ Transfer                                   Wait states
 =========================================  ==========================
 Read of a mapped register                  3 or 4
 Write to a mapped register                 4 or 5
-Address outside the map                    4 or 5, then ERROR
+Read outside the map                       3 or 4, then ERROR
+Write outside the map                      4 or 5, then ERROR
+Read or write sampled less than three      up to 7
+hclk edges after the previous transfer
+completes
 Size other than 32 bits, or unaligned      0, then ERROR
 Any transfer while the core is in reset    0 to 4, then ERROR
 =========================================  ==========================
@@ -365,7 +369,11 @@ disabled. The remaining cases are given below.
        not affected.
    * - Header while the readout frees a slot
      - Order free. The frame is accepted or
-       dropped.
+       dropped. A header decided (specification,
+       section 3.3) after the second ``clk`` edge
+       that follows the edge at which beat 3 of the
+       slot's frame becomes valid can take that
+       slot. One decided earlier finds it taken.
    * - Header before ``BUFFER_READY``
      - The frame is dropped and counted in
        ``FRAMES_DROPPED``.
@@ -390,12 +398,20 @@ Injection is meant for use in traffic, and the cases are given below.
    * - ``INJECT_RESET`` with FIRE
      - No frame is lost or changed, and no
        register changes except ``MISMATCH[UNIT]``,
-       which counts one.
+       which counts one if the reset changes a
+       register of that copy. After a core reset
+       and before any frame, the read-modify-write
+       engines, the locator, the Chien search, the
+       corrector and the readout hold only reset
+       values, and so does a scrubber that
+       SCRUB_EN stopped at word 0. An injection
+       there changes nothing and counts nothing.
    * - ``INJECT_RESET`` on a unit whose clocks are
        stopped (a disabled lane's receiver, the idle
        Chien search)
-     - The copy is repaired when the clock runs
-       again, and the count is still one.
+     - The disagreement opens the copies' clock
+       gates, so the copy is repaired on the next
+       edge, and each injection counts one.
    * - ``INJECT_SRAM`` with ARM
      - The next payload word that the lane's
        writer stores after the write completes is
@@ -452,11 +468,18 @@ of the clock on which the reset input is first seen high.
        value or another address because of the reset. A
        read is lost.
    * - First cycle after ``hresetn`` rises
-     - The slave accepts a transfer, which completes
-       normally after at least two wait states, once the
-       handshake of any transfer cut short by the reset
-       is idle.
+     - The slave accepts a transfer once the
+       handshake of any transfer cut short by the
+       reset is idle. A read or write then completes
+       normally after 4 or 5 wait states at the clocks
+       of mode ``func``, also when the reset cut a
+       transfer short.
    * - Both resets
      - Each acts as above. If ``hresetn`` rises first,
        the AHB side answers with ERROR until the core has
-       left reset.
+       left reset. If ``hresetn`` rises after ``rst_n``,
+       the design completes a transfer taken in the first
+       cycle after ``hresetn`` rises normally if the core
+       was ready by the ``hclk`` edge on which ``hresetn``
+       is first seen high, and otherwise ends it with
+       ERROR without carrying it out.

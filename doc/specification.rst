@@ -192,7 +192,10 @@ one, modulo 256. The check is made on the byte after the sync, one cycle after
 the sync itself. A constant payload can hold a copy of the sync that recurs in
 every frame, and without this check a lane that first met such a copy would
 lock on it for good. The byte after a copy of that kind never counts up. After
-a failed check the search goes on from the bits after that header's sync. No
+a failed check the search goes on from the bits after that header's sync.
+Where a header position without sync ends CONFIRM or LOCKED, the search goes
+on from the bit after that position's first bit, so a sync 1 to 15 bits later
+is found at once. No
 sync can start in the bits that the check passes over, because ``16'hEB90``
 does not overlap itself at any shift of 1 to 15 bits. With ``LOCK_CONFIRM`` of
 1 a lane locks on the first sync that it finds, with no counter check. In
@@ -249,7 +252,9 @@ read all its words.
 
 After a core reset the frame buffer writes the all-zero word, a valid SECDED
 codeword, into all 512 words (256 cycles), then reports ready
-(``STATUS.BUFFER_READY``). Frames arriving before that are dropped.
+(``STATUS.BUFFER_READY``). The fill ends on the 259th ``clk`` edge after
+``rst_n`` rises, and a header decided after the 260th edge finds the buffer
+ready. A header decided earlier is dropped.
 
 4.2 Port rules
 --------------
@@ -309,7 +314,8 @@ Each lane's engine takes its corrections in order, with room for two frames.
 For each word with one or two flagged bits it reads the word on port 0, applies
 SECDED correction, inverts the flagged bits, encodes the word and writes it
 back. A word with a SECDED double error is not written, and the frame becomes
-uncorrectable. The engine completes the frame's tag only after its last write
+uncorrectable. Such a frame keeps the decoder's count L in tag bits 37:36, and
+``BCH_CORRECTED`` adds L. The engine completes the frame's tag only after its last write
 has been granted on port 0, so a frame is never offered to the readout with a
 correction still on its way.
 
@@ -331,7 +337,9 @@ rules of section 4.2. A double error is counted and left. It sets no frame's
 uncorrectable flag and does not assert ``uncorrectable_error``, because the
 word may belong to a free slot, or to a new frame whose writer has yet to
 overwrite it. The readout checks every word of a frame as it sends it, and
-flags the frame then.
+flags the frame then. The scrubber reads at most one word every 4 cycles, so
+a pass of the 512 words takes 2048 cycles while the readout and port 0 leave
+it free.
 
 7 Readout
 =========
@@ -349,6 +357,17 @@ cycles after it releases the slot. The release and the next head's ready flag
 pass five registers on their way round, so the readout never acts on the
 ready flag of the frame it has just released.
 With four full lanes, a decoded frame leaves every 8 cycles.
+
+With ``agg_ready`` high, the readout idle and no other lane waiting, beat 0
+of the frame at the head of a lane is valid from the 11th ``clk`` edge after
+the edge that writes its done flag (section 4.3). Two edges bring the ready
+flag to the readout, one selects the lane, and eight take the requests of
+the first two pairs through the frame buffer's port registers, the SRAM and
+the capture registers into the beat register. A frame is done at most 65
+cycles after its last byte (section 6), so its beat 0 is valid at most 76
+cycles after that byte. The readout sends at most one frame every 7 cycles,
+so after a stall a backlog of four full lanes drains by one frame every 56
+cycles.
 
 8 Redundancy
 ============
@@ -429,7 +448,8 @@ edges.
 * The slave sees a core reset on the third ``hclk`` edge after ``rst_n``
   falls. A transfer still open on that edge ends with ERROR two cycles later,
   also when it waits for the acknowledge of the transfer before it. No
-  transfer waits for the core to come back.
+  transfer waits for the core to come back. A transfer whose ERROR response
+  has begun completes it.
 * The core is ready on the eighth ``clk`` edge after ``rst_n`` rises: two
   edges for the reset synchronizers, one for the release registers, four
   before mismatch counting starts (section 8) and one for the ready register.
@@ -539,7 +559,11 @@ Writing ``INJECT_RESET`` with FIRE set resets copy COPY (0 = A, 1 = B,
 2 = C) of unit UNIT for one cycle, through that copy's release register of
 the unit (section 9), which the injection clears for one cycle.
 UNIT values above 20 and COPY value 3 do nothing. The voters repair the copy on
-the next clock, and the unit's mismatch counter counts one.
+the next clock, and the unit's mismatch counter counts one if the reset
+changes a register of that copy. After a core reset and before any frame, the
+read-modify-write engines, the locator, the Chien search, the corrector and
+the readout hold only reset values, and so does a scrubber that ``SCRUB_EN``
+stopped at word 0. An injection there changes nothing and counts nothing.
 
 Writing ``INJECT_SRAM`` with ARM set inverts bit BIT0, and BIT1 as well when
 TWO_BITS is set, of the next payload word that lane LANE's writer stores. ARM
@@ -701,8 +725,9 @@ insertion at ss_100C_1v60 is never given back as common path pessimism. From
 the clock tree on, setup is therefore repaired with 0.35 ns in hand, and hold
 repair may not take that margin. The flow's own extraction read 0.12 ns less
 setup slack than sign-off in run signoff-03, so the margin is meant to leave
-at least 0.25 ns at sign-off. The routed layout gets one more round of setup,
-hold and slew repair on its extracted wires, as an ECO that moves no cell.
+at least 0.25 ns at sign-off. The routed layout gets one more round of setup
+and slew repair on its extracted wires, as an ECO that moves no cell, and
+hold is left as routed (integration datasheet, section 12.1).
 
 16 Revision B
 =============
