@@ -70,8 +70,7 @@
       "+test=lanes",
       "+test=inject_reset",
       "+test=inject_sram",
-      "+test=corrections",
-      "+test=inject_repair"
+      "+test=corrections"
     ]
   },
   "spec": "doc/specification.rst",

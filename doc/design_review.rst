@@ -97,11 +97,11 @@ Section numbers refer to the specification.
        capture registers, an idle Chien search and a disabled lane's
        receiver rewrite the upset copy on the next edge (sections 4.3
        and 8).
-     - Run test=inject_reset on a gated unit and on the tag store during a
-       long stall, and run test=inject_repair, with two copies of a stalled
-       lane's tag store reset 16 cycles apart and four resets of an idle
-       frame buffer, each counted (both fail on the RTL before the repair;
-       run repair-01).
+     - Run test=inject_reset on a gated unit, on the tag store during a
+       long stall, on two copies of a stalled lane's tag store reset 16
+       cycles apart and with four resets of an idle frame buffer, each
+       counted (the last two fail on the RTL before the repair; runs
+       repair-01 and signoff-11).
    * - R6
      - Injection by one XOR per state bit costs 2,800 to 5,600 cells (7 to 14%
        of the block) and puts a gate in every loop.

@@ -648,8 +648,8 @@ Header lock checks the counter (3.1)        Second review, finding S2
 AHB crossing registers without reset (9)    Second review, finding S3
 Unit reset release registers (9)            Recovery checks in run route-06
 Unit resets held by ``scan_en`` in shift    ``rst_n`` bound in run route-08
-Gated registers repaired on the next edge   Failing testbench run
-(4.3, 8)                                    ``inject_repair``, run repair-01
+Gated registers repaired on the next edge   Failing testbench cases of
+(4.3, 8)                                    ``inject_reset``, run repair-01
 =========================================== ===================================
 
 With the first four, synthesis counted 72,802 cells, 22,833 flip-flops and
@@ -1274,14 +1274,13 @@ lanes           Disabled lanes, including a lane disabled with about 20
                 while a fourth lane, one cycle behind, loses its lock.
                 Each last frame is counted, and in revision B checked,
                 exactly when that loss is (section 3.3)
-inject_reset    Reset injection into every unit and copy, and three resets
-                of each disabled lane's receiver, each counted
-inject_repair   Copies A, B, C and A of lane 0's frame buffer reset 1,000
-                cycles apart while the lane is idle after frames with
-                corrections, then, after a core reset, copies A and B
-                reset about 16 cycles apart while about 30 frames wait in
-                a stall. Every frame leaves unchanged, and each reset
-                counts one (section 11)
+inject_reset    Reset injection into every unit and copy, three resets of
+                each disabled lane's receiver, copies A, B, C and A of lane
+                0's frame buffer reset 1,000 cycles apart while the lane is
+                idle after frames with corrections, and, after a core
+                reset, copies A and B reset about 16 cycles apart while
+                about 30 frames wait in a stall. Every frame leaves
+                unchanged, and each reset counts one (section 11)
 inject_sram     SRAM upsets of one and two bits, the scrubber, and a stale
                 double error in a freed slot that a new frame reuses
 sequence        Revision B, the cases listed below

@@ -2377,6 +2377,8 @@ module uplink_decoder_tb;
     drain();
     check_mismatch_counters();
     fill_upsets();
+    idle_capture_upsets();
+    stalled_tag_upsets();
     finish_run();
   endtask
 
@@ -2465,12 +2467,6 @@ module uplink_decoder_tb;
       fail($sformatf("MISMATCH[%0d] reads %0d after upsets of copies A and B in a stall, expected 2",
                      UNIT_FRAME_BUFFER, count));
     expected_mismatch[UNIT_FRAME_BUFFER] = count;
-  endtask
-
-  task automatic run_inject_repair();
-    idle_capture_upsets();
-    stalled_tag_upsets();
-    finish_run();
   endtask
 
   // ==========================================================================
@@ -3060,8 +3056,6 @@ module uplink_decoder_tb;
 `ifdef ULD_COPY_UPSETS
     known |= (test_name == "copy_upsets");
 `endif
-    // on a line of its own, so that the revision patches still apply
-    known |= (test_name == "inject_repair");
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
@@ -3114,11 +3108,6 @@ module uplink_decoder_tb;
   initial begin : inject_reset_run
     wait (test_started);
     if (test_name == "inject_reset") run_inject_reset();
-  end
-
-  initial begin : inject_repair_run
-    wait (test_started);
-    if (test_name == "inject_repair") run_inject_repair();
   end
 
   initial begin : inject_sram_run
