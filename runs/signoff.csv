@@ -16,18 +16,17 @@ uplink_decoder,synth_cells,72802
 uplink_decoder,timed_endpoints,116832
 uplink_decoder,wire_length_um,7.22747e+06
 uplink_decoder_b,bench_frame_interval_cycles,7.997
-uplink_decoder_b,bench_tag_refresh_max_cycles,72
-uplink_decoder_b,cell_area_um2,1.54157e+06
+uplink_decoder_b,cell_area_um2,1.58048e+06
 uplink_decoder_b,core_area_um2,6.23038e+06
 uplink_decoder_b,die_area_um2,6.35635e+06
 uplink_decoder_b,die_aspect_ratio,4.00171
 uplink_decoder_b,excepted_endpoints,868
 uplink_decoder_b,exceptions,10
-uplink_decoder_b,hold_slack_ns,0.071346
+uplink_decoder_b,hold_slack_ns,0.042963
 uplink_decoder_b,max_delays_ns,12.5
 uplink_decoder_b,period_ns,12.5
-uplink_decoder_b,power_mw,170.753
-uplink_decoder_b,setup_slack_ns,0.476382
-uplink_decoder_b,synth_cells,80262
-uplink_decoder_b,timed_endpoints,130164
-uplink_decoder_b,wire_length_um,7.82775e+06
+uplink_decoder_b,power_mw,159.671
+uplink_decoder_b,setup_slack_ns,1.02243
+uplink_decoder_b,synth_cells,92199
+uplink_decoder_b,timed_endpoints,130132
+uplink_decoder_b,wire_length_um,7.30916e+06
