@@ -654,8 +654,8 @@ Gated registers repaired on the next edge   Failing testbench cases of
 
 With the first four, synthesis counted 72,802 cells, 22,833 flip-flops and
 945,468 um2 of standard cells (run route-08), and the frozen outline gave
-43.16% utilization at the floorplan. With all five it counts 80,238 cells,
-22,737 flip-flops and 1,003,060 um2 (run repair-01), at 44.14%, and the
+43.16% utilization at the floorplan. With all five it counts 80,005 cells,
+22,749 flip-flops and 1,006,743 um2 (run repair-01), at 44.14%, and the
 floorplan check holds revision A to 44.1% with 0.5% either side.
 
 14.2 Macros
@@ -911,7 +911,7 @@ flip-flops (2,568 added) and 1,051,697 um2 of standard cells, and the
 utilization script reads 45.12% at the floorplan in the frozen core. With
 the slave change of section 16.7 (run rev-b-02) synthesis counts 80,688 cells
 and 25,401 flip-flops, at 45.11%. With the gated registers repaired on the
-next edge (section 8, run repair-01) it counts 90,892 cells and 25,305
+next edge (section 8, run repair-01) it counts 92,199 cells and 25,317
 flip-flops, at 45.97% without the spare cells. The floorplan check holds
 revision B to 46.0% with the same 0.5% either side as revision A.
 
@@ -1171,7 +1171,7 @@ register of its copy that is clocked from ``clk`` and is no synchronizer
 stage, so the tree builder takes it as a sink of that copy's clock tree
 (section 15) and it leaves reset at 0. Its scan enable is ``scan_en``, and
 the chain stitching puts it into a chain of its copy by location, so the
-eight chains hold 25,434 flops (run repair-01). Each clocked spare flop
+eight chains hold 25,446 flops (run signoff-11). Each clocked spare flop
 costs clock power on every edge: with a flop at each of the 125 sites
 revision B drew 175.32 mW, over its goal of 175 mW (run signoff-10), so
 flops stand at one site in three, 43 a copy in run repair-01. Once used, only its D is moved

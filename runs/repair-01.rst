@@ -36,8 +36,8 @@ ff_n40C_1v95 (hold) unless a line names sign-off.
 ========================  ===================  ===================  ====================
 Item                      Revision A           Revision B           Revision B1
 ========================  ===================  ===================  ====================
-Cells synthesized         72,802 to 80,238     80,262 to 90,892     92,687
-Flip-flops synthesized    22,833 to 22,737     25,401 to 25,305     25,317
+Cells synthesized         72,802 to 80,005     80,262 to 92,199     92,687
+Flip-flops synthesized    22,833 to 22,749     25,401 to 25,317     25,317
 Floorplan utilization     43.16% to 44.14%     44.86% to 45.97%     as B
 Routed utilization        47.90%               51.06% (50.49%       as B
                                                without spares)
