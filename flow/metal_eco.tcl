@@ -214,7 +214,7 @@ foreach letter {a b c} {
   set first_site [nearest_groups $groups $letter [centre $voters] 1]
   set first_gate [dict get $groups $letter $first_site nand2_2_0]
   set decoder_sites [concat $first_site [nearest_groups $groups $letter [centre [list $first_gate]] 1 $first_site]]
-  set value_sites [nearest_groups $groups $letter [centre $flops] 3 $decoder_sites]
+  set value_sites [nearest_groups $groups $letter [centre $flops] 2 $decoder_sites]
   foreach site [concat $decoder_sites $value_sites] { release_group [dict get $groups $letter $site] }
   lassign [lmap site $decoder_sites {dict get $groups $letter $site}] d0 d1
   set value_groups [lmap site $value_sites {dict get $groups $letter $site}]
@@ -255,15 +255,18 @@ foreach letter {a b c} {
   set logic [list [dict get $d0 nor4_1_0] [dict get $d1 nor4_1_0] [dict get $d0 nand4_1_0] \
     [dict get $d0 nand2_2_0] [dict get $d0 nor2_2_0] [dict get $d0 buf_4_0] [dict get $d1 buf_4_0]]
 
-  # Value bits: each takes an a21o (hit AND constant, OR the old data) or the
-  # mux2 (constant on a hit), the slot of the three value groups that adds
-  # least wire between the bit's data driver and its flop. The constant
-  # comes from the free tie cell of the slot's group.
+  # Value bits: the read word of an unmapped address is 0, so only the bits
+  # that read 1 take a gate, an a21o (hit AND the HI tie, OR the old data) in
+  # the slot of the two value groups that adds least wire between the bit's
+  # data driver and its flop.
   set slots {}
   foreach group $value_groups {
-    foreach cell {a21o_2_0 a21o_2_1 mux2_2_0} { lappend slots [list $group $cell] }
+    foreach cell {a21o_2_0 a21o_2_1} { lappend slots [list $group $cell] }
   }
+  set gated_bits 0
   for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    if {!(($revision_value >> $bit) & 1)} { continue }
+    incr gated_bits
     set flop [lindex $flops $bit]
     set data [skip_hold_buffer [[$flop findITerm D] getNet]]
     lassign [centre [list [driver_of $data]]] driver_x driver_y
@@ -279,16 +282,10 @@ foreach letter {a b c} {
     lassign $slot group cell
     set gate [dict get $group $cell]
     set conb [dict get $group conb_1_free]
-    set level [expr {($revision_value >> $bit) & 1 ? "HI" : "LO"}]
-    if {$cell eq "mux2_2_0"} {
-      attach $gate S $hit
-      attach $gate A1 [tie_net $conb $level]
-      attach $gate A0 $data
-    } else {
-      attach $gate A1 $hit
-      attach $gate A2 [tie_net $conb $level]
-      attach $gate B1 $data
-    }
+    set level HI
+    attach $gate A1 $hit
+    attach $gate A2 [tie_net $conb $level]
+    attach $gate B1 $data
     set next [new_net $prefix.data_$bit]
     attach $gate X $next
     attach $flop D $next
@@ -312,7 +309,7 @@ foreach letter {a b c} {
   foreach inst $logic {
     puts $used_report "copy $letter logic: [$inst getName]"
   }
-  incr used [expr {[llength $logic] + $revision_bits + [llength $value_sites]}]
+  incr used [expr {[llength $logic] + $gated_bits + [llength $value_sites]}]
   puts "metal eco: copy $letter decoder in groups [join $decoder_sites {, }], value gates in groups [join $value_sites {, }]"
 }
 

@@ -27,7 +27,7 @@ serves more than one copy.
 
 Revisions A and B were built with ``make gds synth handoff`` and ``make
 rev-b-gds rev-b-synth rev-b-handoff`` at 8 threads, and revision B1 with
-``make rev-b1-gds`` on revision B's layout. The testbench ran in the
+``make rev-b1-gds`` on revision B's layout (section 5). The testbench ran in the
 simulator outside sign-off, every run of ``design.json`` for A, B and B1.
 The slack and electrical checks of sign-off (``make slack-signoff``) ran on
 revision A. Figures are the router's at ss_100C_1v60 (setup) and
@@ -42,10 +42,10 @@ Floorplan utilization     43.16% to 44.14%     44.86% to 45.97%     as B
 Routed utilization        47.90%               51.06% (50.49%       as B
                                                without spares)
 Global route, setup/hold  +0.256 / +0.086 ns   +0.637 / +0.058 ns   n/a
-Final, setup/hold         +0.011 / +0.048 ns   +0.685 / +0.060 ns   -0.279 / +0.060 ns
+Final, setup/hold         +0.011 / +0.048 ns   +0.685 / +0.060 ns   +0.267 / +0.060 ns
 Sign-off slack check      +0.381 / +0.071 ns   see signoff-11       not run
-Pins over the slew limit  0                    0                    45
-``final.def``             ``d6806b0db8c4b2a6``  ``45ea7eab939aa442``  not kept
+Pins over the slew limit  0                    0                    37
+``final.def``             ``d6806b0db8c4b2a6``  ``45ea7eab939aa442``  ``a2ada3f282a89ebf``
 Copy triples, closest     7,860, 10.88 um      10,365, 10.88 um     not run
 ========================  ===================  ===================  ====================
 
@@ -87,16 +87,38 @@ On the RTL before the repair, the run ``inject_repair`` fails:
    BENCH FAIL 180643.8 ns cycle 14451: lane 0 frame serial 34 counter 8f bits 0 uncorrectable 0 never delivered
 
 With it, every run passes for A (12 runs), B and B1 (13 runs each), and the
-RTL-only ``copy_upsets`` run passes on A.
+RTL-only ``copy_upsets`` run passes on A. The two cases later moved into the
+run ``inject_reset``, which passes on A and B, since sign-off allows at most
+12 runs (run signoff-11).
 
-5. Open
--------
+5. Revision B1
+--------------
 
-Revision B1 is not closed. The metal-only change now extends base nets of
-the read multiplexer and of the address, request and error voters to gates
-in three copies' spare groups, and 45 pins exceed the 0.75 ns slew limit;
-bit 4 of copy B misses setup by 0.279 ns through an ``or4_1`` and the
-``mux2`` of group s42. Hanging each extended net on the nearest free spare
-``buf_4`` read -0.550 ns, because those buffers stood 80 to 350 um from
-the drivers. B1 was not signed off, and its committed views are those of an
-earlier layout.
+Revision B1 is not closed. The metal-only stage was run six times on
+revision B's layout from the same start, each pass with the stage as
+changed after the one before.
+
+====  ==========================================================  =======  ==========  ====================
+Pass  Stage                                                       Setup    Slew pins   ``final.def``
+====  ==========================================================  =======  ==========  ====================
+1     voter search through hold buffers, nine value gates         -0.323   46          not kept
+2     decoder groups together, middle term on a buf_4, every      -1.675   33          not kept
+      extended net on the buf_4 of the nearest unused group
+3     as 2, any free buf_4, and a hold buffer shared by two       -0.550   18          not kept
+      copies' flops left out too
+4     as 3 without the buffers of the extended nets               -0.279   45          not kept
+5     gates only on the four bits that read 1 (a21o), as the      +0.267   37          ``a2ada3f282a89ebf``
+      read word of an unmapped address is 0
+6     as 5, with extended nets on a free buf_4 within 150 um      -0.082   12          not kept
+====  ==========================================================  =======  ==========  ====================
+
+Pass 5 is the committed stage. Its 37 pins lie on seven base nets that the
+change extends to three copies' groups: the ``maj3_1`` voters of
+``request_seen`` (1.40 ns) and of three address bits (0.95 to 1.11 ns), the
+data of bits 0 and 5 (0.76 and 1.00 ns) and the error bit's driver
+(0.94 ns). Pass 6 shows that a buffer mends the slew but costs its delay
+on a path that did not need it (bit 4, -0.082 ns). The next step is to
+buffer only the nets whose slew the timer reads over the limit once the
+change is wired, or to give revision B's base a spare group by the read
+multiplexer and the AHB voters. B1 was not signed off, and its committed
+views are those of an earlier layout.
