@@ -175,6 +175,14 @@ proc attach {inst pin net} {
   touch $net
 }
 
+# A base net that the change extends to the three copies' groups is listed
+# with its new loads, for the slew repair after routing.
+set shared_loads [dict create]
+proc attach_shared {inst pin net} {
+  attach $inst $pin $net
+  dict lappend ::shared_loads [$net getName] [list $inst $pin]
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} { error "metal eco: net $name exists" }
@@ -235,9 +243,9 @@ foreach letter {a b c} {
   foreach {inst inputs output} $decoder {
     foreach {pin source} $inputs {
       switch -- $source {
-        seen    { attach $inst $pin $request_seen }
-        request { attach $inst $pin $request }
-        default { attach $inst $pin [lindex $address $source] }
+        seen    { attach_shared $inst $pin $request_seen }
+        request { attach_shared $inst $pin $request }
+        default { attach_shared $inst $pin [lindex $address $source] }
       }
     }
     attach $inst Y $output
@@ -285,7 +293,7 @@ foreach letter {a b c} {
     set level HI
     attach $gate A1 $hit
     attach $gate A2 [tie_net $conb $level]
-    attach $gate B1 $data
+    attach_shared $gate B1 $data
     set next [new_net $prefix.data_$bit]
     attach $gate X $next
     attach $flop D $next
@@ -298,7 +306,7 @@ foreach letter {a b c} {
   set error_now [[$flop findITerm D] getNet]
   set error_low [new_net $prefix.error_n]
   set error_next [new_net $prefix.error]
-  attach [dict get $group inv_2_0] A $error_now
+  attach_shared [dict get $group inv_2_0] A $error_now
   attach [dict get $group inv_2_0] Y $error_low
   attach [dict get $group nor2_2_0] A $error_low
   attach [dict get $group nor2_2_0] B $hit
@@ -316,20 +324,23 @@ foreach letter {a b c} {
 close $used_report
 
 # Spares left unused keep their holds.
-dict for {letter sites} $groups {
-  dict for {site cells} $sites {
-    dict for {name inst} $cells {
-      if {[string match sdfrtp_* $name] || ![is_unused $inst]} { continue }
-      $inst setDoNotTouch 1
-    }
-    foreach name {conb_1_tie conb_1_free} {
-      foreach iterm [[dict get $cells $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal]} { $net setDoNotTouch 1 }
+proc hold_unused_spares {} {
+  dict for {letter sites} $::groups {
+    dict for {site cells} $sites {
+      dict for {name inst} $cells {
+        if {[string match sdfrtp_* $name] || ![is_unused $inst]} { continue }
+        $inst setDoNotTouch 1
+      }
+      foreach name {conb_1_tie conb_1_free} {
+        foreach iterm [[dict get $cells $name] getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm isOutputSignal]} { $net setDoNotTouch 1 }
+        }
       }
     }
   }
 }
+hold_unused_spares
 
 # The outputs of bypassed hold buffers are left open, as a spare's are.
 dict for {name net} $touched {
@@ -349,26 +360,83 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-set report [open $reports_dir/metal_eco_nets.rpt w]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts $report $name
+
+proc route_touched {tag} {
+  global_route -start_incremental
+  set report [open $::reports_dir/metal_eco_nets$tag.rpt w]
+  dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $report $name
+  }
+  close $report
+  global_route -end_incremental -congestion_report_file $::reports_dir/metal_eco_congestion$tag.rpt
+  detailed_route \
+    -output_drc           $::reports_dir/metal_eco_drc$tag.rpt \
+    -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer    $::max_routing_layer \
+    -verbose              1
+
+  # Diodes would be new cells: an antenna fault stops the stage.
+  set antennas [check_antennas -report_file $::reports_dir/metal_eco_antennas$tag.rpt]
+  puts "metal eco: $antennas antenna violations after detailed route"
+  if {$antennas > 0} { error "metal eco: antenna violations on the rerouted nets" }
+  set ::touched [dict create]
 }
-close $report
-global_route -end_incremental -congestion_report_file $reports_dir/metal_eco_congestion.rpt
+route_touched ""
 
-detailed_route \
-  -output_drc           $reports_dir/metal_eco_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
-  -verbose              1
+# ---------------------------------------------------------------- slew of the extended nets
+# An extended net whose slew the timer reads over the limit on the routed
+# wires gets a spare buf_4, the free one nearest its driver, for its new
+# loads. Other extended nets keep their driver alone, so no path takes a
+# buffer's delay without need.
+extract_corners $results_dir/metal_eco
+set slew_report $reports_dir/metal_eco_slews.rpt
+report_check_types -max_slew -violators > $slew_report
+set over {}
+set channel [open $slew_report]
+foreach line [split [read $channel] "\n"] {
+  if {![string match *VIOLATED* $line]} { continue }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+  if {[llength $pin] != 1} { continue }
+  set name [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $shared_loads $name] && $name ni $over} { lappend over $name }
+}
+close $channel
 
-# Diodes would be new cells: an antenna fault stops the stage.
-set antennas [check_antennas -report_file $reports_dir/metal_eco_antennas.rpt]
-puts "metal eco: $antennas antenna violations after detailed route"
-if {$antennas > 0} { error "metal eco: antenna violations on the rerouted nets" }
+set used_report [open $reports_dir/metal_eco_cells.rpt a]
+foreach name $over {
+  set net [$block findNet $name]
+  lassign [centre [list [driver_of $net]]] x y
+  set best ""
+  dict for {letter sites} $groups {
+    dict for {site cells} $sites {
+      if {![is_unused [dict get $cells buf_4_0]]} { continue }
+      set box [[dict get $cells buf_4_0] getBBox]
+      set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $letter $site] }
+    }
+  }
+  if {$best eq ""} { error "metal eco: no free buf_4 for $name" }
+  lassign $best distance letter site
+  set cells [dict get $groups $letter $site]
+  set buffer [dict get $cells buf_4_0]
+  release_group [dict create buf_4_0 $buffer conb_1_tie [dict get $cells conb_1_tie]]
+  set buffered [new_net revision.buffer_[llength [dict keys $touched]]_[string map {/ _ . _} $name]]
+  attach $buffer A $net
+  attach $buffer X $buffered
+  foreach load [dict get $shared_loads $name] { attach {*}$load $buffered }
+  puts $used_report [format "buffer %s: %s for %d new loads, %.0f um from the driver" \
+    [$buffer getName] $name [llength [dict get $shared_loads $name]] $distance]
+  incr used
+}
+close $used_report
+puts "metal eco: [llength $over] extended nets over the slew limit got a buffer"
+if {[llength $over] > 0} {
+  hold_unused_spares
+  route_touched _buffers
+}
+if {[llength [$block getInsts]] != $cells_before} { error "metal eco: the cell count changed" }
 
 # ---------------------------------------------------------------- save
 write_db  $results_dir/final.odb
