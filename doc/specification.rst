@@ -1073,16 +1073,19 @@ The pool is sized for two changes. The first is the ``REVISION`` register of
 revision B1 (section 16.10), built once for each copy of the response
 register. Each copy needs the cells below. The decoder stands by the voters
 of the address and the request, and a buffer drives its hit across to the
-value gates, which stand by the response flops.
+value gates, which stand by the response flops. The read word of an
+unmapped address is 0, so only the four bits that read 1 take a gate.
 
 ======================================  ===============================================
 Function                                Cells
 ======================================  ===============================================
-Word address 7 and the request's edge   2 nor4, 1 nand4, 1 nand2, 1 nor2
+Word address 7 and the request's edge   2 nor4, 1 nand4, 1 nand2, 1 nor2, and the buf_4
+                                        of the second group between them
 Hit to the value gates                  1 buf_4
-Value into data bits 7 to 0             8 of the 9 a21o and mux2 of three groups,
-                                        3 tie cells
+Value into data bits 7, 5, 4 and 0      4 a21o of two groups, 2 tie cells
 ERROR cleared for the hit               1 inv, 1 nor2
+Slew of a base net that now reaches     1 buf_4 of a free group near its driver,
+the three copies                        where the routed change needs it
 ======================================  ===============================================
 
 The second is a logic repair inside one unit: a changed condition of about
@@ -1226,15 +1229,20 @@ revision changes the value in metal alone.
 The RTL change is ``eco/revision_b1.patch``. The stage ``flow/metal_eco.tcl``
 builds the same function on revision B's routed database for each copy of
 the response register from that copy's spares, as section 16.9.1 gives it:
-the decoder from the two unused groups nearest the voters, and the value
-and ERROR gates from the three unused groups nearest the copy's response
-flops. The voted address, request and request-seen signals feed each copy's
-decoder. Each value bit takes the a21o or mux2 that adds the least wire
-between its data driver and its flop, and its constant from the free tie
-cell of that gate's group. Where a hold buffer drove the flop's D alone,
-the value gate takes the buffer's input instead and the buffer's output is
-left open, since the gate delays the data as much. No cell is added,
-removed or moved, and only the changed nets are routed again.
+the decoder from the unused group nearest the voters and the one nearest
+that group, and the value and ERROR gates from the two unused groups
+nearest the copy's response flops. The voted address, request and
+request-seen signals feed each copy's decoder, and the second group's
+buf_4 carries its term to the first. Each bit that reads 1 takes the a21o
+that adds the least wire between its data driver and its flop, and the HI
+output of the free tie cell of that gate's group. Where a hold buffer drove
+the flops' D, the value gate takes the buffer's input instead and the
+buffer's output is left open, since the gate delays the data as much. Once
+the change is routed, each base net that it extends to the three copies'
+groups and whose slew the router's timer reads over the limit gets the free
+buf_4 nearest its driver for its new loads, and those nets are routed
+again. No cell is added, removed or moved, and only the changed nets are
+routed again.
 
 Sign-off of B1 holds ports, pins, pin order, outline, base layers and clock
 tree frozen against revision B's routed layout, and proves B1's routed
