@@ -1,20 +1,19 @@
 name,figure,value
 uplink_decoder,bench_frame_interval_cycles,7.997
-uplink_decoder,bench_tag_refresh_max_cycles,72
-uplink_decoder,cell_area_um2,1.42275e+06
+uplink_decoder,cell_area_um2,1.38359e+06
 uplink_decoder,core_area_um2,6.23038e+06
 uplink_decoder,die_area_um2,6.35635e+06
 uplink_decoder,die_aspect_ratio,4.00171
 uplink_decoder,excepted_endpoints,844
 uplink_decoder,exceptions,10
-uplink_decoder,hold_slack_ns,0.107161
+uplink_decoder,hold_slack_ns,0.071413
 uplink_decoder,max_delays_ns,12.5
 uplink_decoder,period_ns,12.5
-uplink_decoder,power_mw,188.966
-uplink_decoder,setup_slack_ns,0.328793
-uplink_decoder,synth_cells,72802
-uplink_decoder,timed_endpoints,116832
-uplink_decoder,wire_length_um,7.22747e+06
+uplink_decoder,power_mw,174.594
+uplink_decoder,setup_slack_ns,0.380947
+uplink_decoder,synth_cells,80005
+uplink_decoder,timed_endpoints,116412
+uplink_decoder,wire_length_um,6.47754e+06
 uplink_decoder_b,bench_frame_interval_cycles,7.997
 uplink_decoder_b,cell_area_um2,1.58048e+06
 uplink_decoder_b,core_area_um2,6.23038e+06
