@@ -200,7 +200,7 @@ early: $(BUILD)/early.passed
 # signed off, and B and B1 are signed off after it, one at a time. A
 # sign-off process took 34 GB at its peak and a layout build 9 GB, so only
 # B1's metal-only build (6 GB) runs beside a sign-off, and two sign-offs
-# never run together (doc/integration.rst, section 14). Each level's own checks run whatever
+# never run together (integration datasheet, section 14). Each level's own checks run whatever
 # its verdict, and any failure fails the target. Every step's time and peak
 # memory go to $(MEMORY_LOG). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS   ?=

@@ -29,3 +29,18 @@ uplink_decoder_b,setup_slack_ns,1.02243
 uplink_decoder_b,synth_cells,92199
 uplink_decoder_b,timed_endpoints,130132
 uplink_decoder_b,wire_length_um,7.30916e+06
+uplink_decoder_b1,bench_frame_interval_cycles,7.997
+uplink_decoder_b1,cell_area_um2,1.58048e+06
+uplink_decoder_b1,core_area_um2,6.23038e+06
+uplink_decoder_b1,die_area_um2,6.35635e+06
+uplink_decoder_b1,die_aspect_ratio,4.00171
+uplink_decoder_b1,excepted_endpoints,868
+uplink_decoder_b1,exceptions,10
+uplink_decoder_b1,hold_slack_ns,0.042963
+uplink_decoder_b1,max_delays_ns,12.5
+uplink_decoder_b1,period_ns,12.5
+uplink_decoder_b1,power_mw,159.68
+uplink_decoder_b1,setup_slack_ns,1.00536
+uplink_decoder_b1,synth_cells,92687
+uplink_decoder_b1,timed_endpoints,130132
+uplink_decoder_b1,wire_length_um,7.3159e+06
