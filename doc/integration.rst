@@ -14,16 +14,21 @@ hardened level in sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros. The core clock ``clk`` runs at 80 MHz (12.5 ns) and the AHB-Lite clock
 ``hclk`` at 40 MHz (25 ns). The block is placed in the chip as a hard macro,
 with its signal pins on met2 and met3 at the die edge and its supply pins on
-met4. The delivered layout of revision A passed the whole sign-off in run
-signoff-05, ``make signoff`` from a clean checkout of commit ``126436c``, and
-its figures below come from that run unless marked. Runs signoff-06 and
-release-01 rebuilt the same routed layout of revision A from clean checkouts
-and gave ``SIGNOFF PASS`` again, release-01 under the release bars, for both
-revisions. Each release is named by its commit (section 13).
+met4. The layouts of revisions A, B and B1 of run repair-01 were signed off
+in run signoff-11, and the figures below come from that run unless marked.
+A ``make signoff`` and a ``make release`` from a clean checkout have not
+been run on them. Each release is named by its commit (section 13).
+
+Revision B1 is the revision for the chip: its base layers are revision B's,
+and it differs from B in metal alone (section 11).
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout, once its GDS is built, and ``make rev-b-handoff`` writes revision B's
-into ``build/b/handoff``.
+layout, once its GDS is built, ``make rev-b-handoff`` writes revision B's
+into ``build/b/handoff``, and ``make rev-b1-handoff`` writes revision B1's
+into ``build/b1/handoff``. The abstract and timing views of each revision
+are committed under ``views/revision_a``, ``views/revision_b`` and
+``views/revision_b1``, and each revision's sign-off compares them with the
+rebuilt ones.
 
 =================================== ==================================================
 File                                Content
@@ -79,11 +84,11 @@ those of the signed layout. The other views are rebuilt by ``make handoff``.
 The state of the sign-off is given below.
 
 ============================= ==========================================
-Check                         Revision A, run signoff-05
+Check                         Revision A, run signoff-11
 ============================= ==========================================
 Verdict                       ``SIGNOFF PASS``, 30 checks passed
-Setup slack, worst            +0.329 ns (func, ss_100C_1v60)
-Hold slack, worst             +0.107 ns (func, ff_n40C_1v95, removal)
+Setup slack, worst            +0.381 ns (func, ss_100C_1v60)
+Hold slack, worst             +0.071 ns (func, ff_n40C_1v95)
 LVS                           10 of 10 items pass
 DRC, kit's deck               0 markers from 236 rules; density not checked
 Routing layers                met1 to met4, none on met5
@@ -97,9 +102,10 @@ Committed views               equal to the rebuilt ones (4 of 4)
 -----------
 
 The outline was frozen with the RTL at commit ``18c01d6``, from run
-place-06, and is shared by both revisions. The RTL changes made since, in
-commits ``9a43763`` and ``e1bfbc7``, are listed with their reasons in the
-specification, section 14.1, and left the outline and pins as they were.
+place-06, and is shared by all revisions. The RTL changes made since, in
+commits ``9a43763``, ``e1bfbc7`` and ``8d0589d``, are listed with their
+reasons in the specification, section 14.1, and left the outline and pins
+as they were.
 The outline's figures are given below, in um from the die origin at (0, 0).
 
 ==================== ============================================ ==========================
@@ -201,12 +207,12 @@ The drop figures and the assumptions behind them are given below.
 Figure                            Value                                        Source
 ================================= ============================================ ==============================
 Static IR-drop limit, each rail   3% of the supply                             Sign-off limits
-Static drop, delivered layout     0.468% on ``VDD`` (8.42 mV), 0.468% on       Run signoff-05, section 2
+Static drop, revision A           0.467% on ``VDD`` (8.41 mV), 0.468% on       Run signoff-11
                                   ``VSS`` (8.42 mV)
-Supply in the analysis            At every met4 pin shape of the block (331    Run signoff-05
+Supply in the analysis            At every met4 pin shape of the block (331    Run signoff-11
                                   on ``VDD``, 333 on ``VSS``)
 SRAM power in the analysis        5 mW each, an estimate                       Sign-off limits
-Block power                       188.97 mW, SRAMs 64.69 mW, clock 54.94 mW    Power check, run signoff-05
+Block power, revision A           174.59 mW, SRAMs 64.69 mW, clock 46.58 mW    Power check, run signoff-11
 ================================= ============================================ ==============================
 
 The drop covers the block's own grid only. The drop in the chip's grid up to
@@ -228,27 +234,27 @@ with the registers.
 
 The timing models give setup, hold and clock-to-output at the clock pins,
 with the insertion delay inside them. The mean insertion delay and skew of
-each tree are given below, from the clock report of the delivered layout
-(``make clock-report`` on the final layout of run route-10, pass 13, which
-signoff-05 rebuilt from a clean checkout).
+each tree are given below, from the clock report of revision A's layout
+(``make clock-report`` on the final layout of run repair-01, in run
+signoff-11).
 
 ====== ======= ================== ================== ==================
 Clock  Tree    ss_100C_1v60:      tt_025C_1v80:      ff_n40C_1v95:
                mean, skew (ns)    mean, skew (ns)    mean, skew (ns)
 ====== ======= ================== ================== ==================
-clk    A       6.494, 0.513       3.578, 0.235       2.352, 0.149
-clk    B       6.498, 0.561       3.565, 0.312       2.329, 0.212
-clk    C       6.389, 0.449       3.506, 0.258       2.292, 0.172
-clk    Shared  6.270, 0.195       3.471, 0.097       2.286, 0.051
-hclk   A       5.925, 0.030       3.292, 0.010       2.202, 0.005
-hclk   B       6.007, 0.049       3.332, 0.020       2.226, 0.015
-hclk   C       5.993, 0.069       3.328, 0.033       2.223, 0.018
-hclk   Shared  6.010, 0.000       3.338, 0.000       2.228, 0.000
+clk    A       5.658, 0.458       3.122, 0.251       2.061, 0.169
+clk    B       5.808, 0.451       3.229, 0.225       2.132, 0.140
+clk    C       5.677, 0.567       3.101, 0.289       2.045, 0.186
+clk    Shared  5.457, 0.168       3.032, 0.102       2.012, 0.064
+hclk   A       5.282, 0.028       2.946, 0.019       1.976, 0.014
+hclk   B       5.318, 0.013       2.967, 0.010       1.989, 0.008
+hclk   C       5.321, 0.055       2.965, 0.038       1.987, 0.029
+hclk   Shared  5.405, 0.000       2.983, 0.000       1.989, 0.000
 ====== ======= ================== ================== ==================
 
-At ss_100C_1v60 the insertion of ``clk`` runs from 6.155 to 6.764 ns, the
-mean arrivals of the copies lie 0.109 ns apart, and the skew across the
-copies is 0.589 ns. The worst sink slew is 0.198 ns. The chip balances its
+At ss_100C_1v60 the insertion of ``clk`` runs from 5.365 to 6.038 ns, the
+mean arrivals of the copies lie 0.150 ns apart, and the skew across the
+copies is 0.636 ns. The worst sink slew is 0.216 ns. The chip balances its
 own clock tree against these insertion delays, which the timing models
 carry.
 
@@ -315,10 +321,10 @@ the block's instance).
    set_false_path -hold -to [get_pins u_uplink_decoder/rst_n]
 
 With ``rst_n`` at 2.5 ns, the block's recovery at the synchronizers had
-+0.750 ns to spare at ss_100C_1v60, +4.824 ns at tt_025C_1v80 and +6.586 ns
-at ff_n40C_1v95 (run signoff-05). The slow corner binds: the top level may
-take up to 3.25 ns to the block's pin there, and 2.5 ns keeps the block's
-margin.
+at least +1.042 ns to spare at ss_100C_1v60, where the worst recovery check
+of the block ends on a unit's reset, +5.253 ns at tt_025C_1v80 and
++6.817 ns at ff_n40C_1v95 (revision A, run signoff-11). The slow corner
+binds, and 2.5 ns keeps the block's margin.
 
 6.2 Clock crossings
 -------------------
@@ -343,15 +349,15 @@ signoff-03) and need no constraint at the top level.
 ======
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Their figures are given below, from the scan flush of the routed netlist in
-run signoff-05.
+Their figures are given below, from the scan flush of revision A's routed
+netlist in run signoff-11.
 
 =========================== ==========================================
 Item                        Value
 =========================== ==========================================
-Flip-flops in the chains    22,833
-Chain 0                     2,855 flip-flops
-Chains 1 to 7               2,854 flip-flops each
+Flip-flops in the chains    22,749
+Chains 0, 1, 3, 4 and 6     2,844 flip-flops each
+Chains 2, 5 and 7           2,843 flip-flops each
 Lockup latches              2
 Shift period                50 ns on ``clk`` and ``hclk``
 =========================== ==========================================
@@ -467,53 +473,60 @@ IR drop                                       SRAM power set by estimate (sectio
 The figures will change if the kit gains corner views of the macro, and they
 are then to be taken again at every corner.
 
-11 Revision A and revision B
-============================
+11 Revisions A, B and B1
+========================
 
-Revision B adds frame-sequence checking (specification, section 16). Both
-revisions have the same pins, outline, SRAM places and power grid, and
-revision B's sign-off checks its ports, pins, pin order and outline against
-revision A's routed layout. Either revision can therefore be placed in the
+Revision B adds frame-sequence checking (specification, section 16), and
+revision B1 adds the read-only ``REVISION`` register in metal alone on
+revision B's base layers (specification, section 16.10). The three
+revisions have the same pins, outline, SRAM places and power grid. Revision
+B's sign-off checks its ports, pins, pin order and outline against revision
+A's routed layout, and revision B1's checks its base layers and clock tree
+against revision B's as well. Any revision can therefore be placed in the
 same spot of the chip with the same wiring. The differences are given below.
 
 ================================================ ========================= ========================================= ==========================
-Item                                             Revision A                Revision B                                Source
+Item                                             Revision A                Revision B and B1                         Source
 ================================================ ========================= ========================================= ==========================
 ``LOCK_CFG[15:12]``                              Reads 0                   ``SEQ_MISS_LIMIT``, reset 0               Specification, 16.3
 ``0x300 + 16n`` to ``0x308 + 16n``               Outside the map, ERROR    ``SEQ_LOST[n]``, ``SEQ_REPEATED[n]`` and  Specification, 10.2 and
                                                                            ``SEQ_OUT_OF_ORDER[n]``, in that order    16.5
+``0x01C``                                        Outside the map, ERROR    B: outside the map, ERROR. B1: reads      Specification, 16.10
+                                                                           ``0x0000_00B1``
 Tag bits 34:32 (``agg_data[34:32]`` of beat 3)   0                         Sequence outcome, bit 34 lost, 33         Specification, 2.6 and
                                                                            repeated, 32 out of order                 16.4
 Reset after shift mode                           ``hresetn`` and ``rst_n`` ``rst_n`` alone serves                    Specification, 16.7
 Clock gates on registers                         \-                        246 more, per copy, on counters and       Specification, 16.8
                                                                            queue, arrival and holding registers
-Cells after synthesis                            72,802 (run route-08)     80,262 (run power-03)                     Synthesis
-Flip-flops after synthesis                       22,833 (run route-08)     25,401 (run power-03)                     Synthesis
-Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       Below (runs signoff-07, -08, release-02)  \-
+Spare cells                                      \-                        4,701 in 381 groups at 127 sites          Specification, 16.9
+Cells after synthesis                            80,005 (run repair-01)    92,199 (B), 92,687 (B1's RTL)             Synthesis
+Flip-flops after synthesis                       22,749 (run repair-01)    25,317                                    Synthesis
+Timing models, slack, IR drop, clock figures     Sections 1, 3 and 4       Below (run signoff-11)                    \-
 ================================================ ========================= ========================================= ==========================
 
-Revision B needs its own timing models, because its logic and its layout
-differ from revision A's inside the same outline.
+Revisions B and B1 need their own timing models, because their logic and
+their layouts differ from revision A's inside the same outline.
 
-Revision B's layout of release 1.1 (``final.def`` ``195033e8a1c47cff``)
-passed the sign-off command's release bars in run release-02 (``SIGNOFF
-PASS``, 32 checks) and a whole run with ``--record`` in signoff-09
-(``SIGNOFF PASS``, 31 checks). Its figures, from runs signoff-07, signoff-08,
-release-02 and signoff-09 on that layout: setup +0.476 ns (func, ss_100C_1v60) and hold
-+0.071 ns (ff_n40C_1v95); recovery of the reset releases +1.992 ns at ss_100C_1v60;
-IR drop 0.47% (8.42 mV) with the feed of section 3; 170.75 mW on the workload
-run, against 194.98 mW in release 1.0. The 246 clock gates of release 1.1
-stand in their copies' bands, each on its copy's tree, with enables that meet
-setup by 1.835 ns or more. ``clk`` reaches the registers in 5.096 to
-5.822 ns at ss_100C_1v60, 2.803 to 3.203 ns at tt_025C_1v80 and 1.859 to
-2.115 ns at ff_n40C_1v95, the copies' means at most 0.141 ns apart, and the
-SRAM clock pins lie 0.211 ns ahead of the registers' mean at ss_100C_1v60;
-``hclk`` reaches them in 4.980 to 5.095 ns at ss_100C_1v60. The eight scan
-chains hold 25,401 flip-flops (3,176 and 7 x 3,175) with 2 lockup latches,
-and in shift mode every clock gate is open. The frozen checks found no change
-in ports, pins, pin order or outline against revision A's routed layout. The
-timing models and abstract in ``views/revision_b`` were written from this
-layout and equal the rebuilt ones.
+Revision B's layout of run repair-01 (``final.def`` ``45ea7eab939aa442``)
+reads in run signoff-11: setup +1.022 ns (func, ss_100C_1v60) and hold
++0.043 ns (ff_n40C_1v95); recovery of ``rst_n`` at the synchronizers
++1.314 ns at ss_100C_1v60; IR drop 0.468% (8.42 mV) with the feed of
+section 3; 159.67 mW on the workload run. ``clk`` reaches the registers in
+5.546 to 6.211 ns at ss_100C_1v60, the copies' means at most 0.087 ns
+apart, and ``hclk`` in 5.428 to 5.522 ns. The eight scan chains hold 25,446
+flip-flops (six of 3,181 and two of 3,180) with 2 lockup latches. The
+frozen checks found no change in ports, pins, pin order or outline against
+revision A's routed layout. Its first sign-off failed only the design check, on the count of bench runs, which the testbench then mended; a second sign-off of the same layout had not finished when this was written.
+
+Revision B1's layout (``final.def`` ``12677072a3acf3da``) is revision B's
+with 52 spare cells, tie cells included, wired in metal: the decoder, the four value gates and
+the ERROR gate of each copy, and seven buffers for base nets that the
+change extends to the three copies (run repair-01). In run signoff-11 it reads setup +1.005 ns on the crossing from
+``hclk`` into the response register, hold +0.043 ns, 159.68 mW and IR drop
+0.468%, and the frozen checks found no change in ports, pins, pin order,
+outline, base layers or clock tree against revision B's layout. The timing
+models and abstract in ``views/revision_b1`` were written from this layout
+and equal the rebuilt ones.
 
 12 Known weaknesses and open items
 ==================================
@@ -534,16 +547,15 @@ mends only the pins over 95% of the limit. Mending with 10% in hand made the
 slews worse on a net near a full neighbourhood (run route-10, pass 12), so a
 new layout may need that share looked at again.
 
-Hold is left as the ECO routes it: +0.107 ns on revision A (runs signoff-06
-and release-02) and +0.071 ns on revision B (run release-02). The routing
-gate stands at -0.15 ns of setup on global routes, where revision B's layout
-read -0.129 ns before it read +0.208 ns extracted (run power-03).
+Hold is left as the ECO routes it: +0.071 ns on revision A and +0.043 ns on
+revision B (run signoff-11). The routing gate stands at -0.15 ns of setup on
+global routes, where revision B's layout read -0.478 ns until the tag
+store's flag was registered (run repair-01).
 
-The lane logic forms one cloud at the middle of the die. The routed picture
-of revision A (``doc/layout_routed.png``) shows it on the layout of run
-route-10, pass 13, which signoff-05, signoff-06 and release-01 rebuilt equal
-from clean checkouts. The wire from the ``clk`` pin to the three root
-buffers is single (section 4).
+The lane logic forms one cloud at the middle of the die. The routed
+pictures of revisions A and B (``doc/layout_routed.png``,
+``doc/layout_routed_b.png``) show it on the layouts of run repair-01. The
+wire from the ``clk`` pin to the three root buffers is single (section 4).
 
 12.2 Redundancy
 ---------------
@@ -572,9 +584,9 @@ per-copy gates has not been built.
 12.3 Surviving mutants
 ----------------------
 
-Three mutants of revision A survive, and none of them changes a port, so no
-run of the testbench can catch them. Written into a copy of the RTL, each
-passed every run. They are given below.
+Two mutants of revision A's draw in run signoff-11 survive, and neither
+changes a port, so no run of the testbench can catch them. They are given
+below.
 
 ========================================== ====================================================
 Mutant                                     Reason that no run sees it
@@ -586,22 +598,14 @@ Copy C of the request synchronizer stuck   Copies A and B differ from the reques
 at 0                                       1, after a reset of their own, so the vote never
                                            changes. The synchronizer copies have no mismatch
                                            flag.
-Copy C's first reset-synchronizer stage    Copy C leaves reset one edge early and is rewritten
-without reset                              from the vote on the next edge, and its mismatch
-                                           flags end inside the settle window.
 ========================================== ====================================================
 
-Six of the 30 mutants of revision B's draw survive (run release-02). Two are
-the settle counter and request synchronizer survivors above. One is in the
-vote of a gated register, since the testbench resets whole copies and never
-sets one copy of a bit. Three are in the frame-sequence checking of the lane
-receiver. Two of those change only whether a header is refused while
-``SEQ_MISS_LIMIT`` is set (after four or more headers out of sequence in a
-row, or for any header out of sequence that is not a repeat), and one opens
-a frame only when a lane is disabled in the very cycle that a header is
-accepted. The testbench is locked for release 1.1, so these four stand in
-``signoff/pending``. Release 1.0's documents listed revision A's survivors
-only, and not the four of revision B.
+Revision B's draw in run signoff-11 left the same two and a stuck bit in the
+vote of a gated sequence counter, which only a set of one copy's bit shows.
+The RTL-only run ``copy_upsets`` catches the request synchronizer and the
+gated vote by forcing named copies, which sign-off's bench may not do
+(``signoff/pending``). The first draw also left the mismatch term of one
+lane receiver's gate enable, and the run ``inject_reset`` now catches it.
 
 13 Releases
 ===========
@@ -643,3 +647,36 @@ The commits after ``1a1e7d8`` up to release 1.0 change only records and
 documents. The commits after ``ec2b97b`` change only records, documents, the
 routed picture of revision B and the pending list, to which three surviving
 mutants of revision B were added.
+
+Release 1.2, which puts spare cells into revision B and adds revision B1,
+is not made. The head of the branch also repairs an upset or reset copy of
+every gated register on the next edge and gives each copy its own drivers
+of ``rst_n`` and ``hresetn``, in all three revisions (run repair-01). Run
+signoff-11 ran the sign-off command and the own checks on each revision's
+layout of run repair-01 in the working build, one revision at a time.
+Revisions A and B1 gave ``SIGNOFF PASS`` (30 and 31 checks) and revision B failed only on the count of bench runs, with every own check passing on all three. A ``make signoff`` and a ``make release`` from a clean
+checkout have not been run on these layouts.
+
+14 Build time and memory
+========================
+
+The time and peak memory of each step, measured by ``scripts/peak_memory.py``
+in run signoff-11, are given below. The machine has 15 cores and 47 GB.
+
+================================  =======  ==============  ================
+Step                              Minutes  Own peak (GB)   Machine peak (GB)
+================================  =======  ==============  ================
+Revision B sign-off, first        60.3     38.7            43.9
+Revision A sign-off               57.8     34.4            40.9
+Revision B1 sign-off              65.7     37.3            39.1
+================================  =======  ==============  ================
+
+The layout builds were not measured in this run. Run signoff-10 measured
+about 9 GB for a layout build and 2.3 GB for a hand-off.
+
+A sign-off process peaks at up to 39 GB, mostly in the kit's DRC deck, so
+two sign-offs never run together. ``make signoff`` builds revisions A and B
+side by side (about 9 GB each), builds revision B1's metal-only change while
+revision A is signed off, and then signs off B and B1 one at a time. From
+the steps above it takes about 3.5 hours; a whole run on these
+layouts has not been timed.

@@ -63,6 +63,14 @@ spares-04         global route   -6.064     n/a    -1.070     not counted       
 spares-05         routed, ECO    +0.083     0      +0.100     see record                  0      see record
 metal-01, pass 1  metal ECO      -0.615     n/a    +0.100     n/a                         0      as spares-05
 metal-01, pass 4  metal ECO      +0.083     0      +0.100     n/a                         0      as spares-05
+metal-02, B1      metal ECO      -0.043     n/a    +0.070     n/a                         0      as revision B
+repair-01, B 1    global route   -0.478     n/a    +0.075     stopped at the gate         n/a    n/a
+repair-01, A      routed, ECO    +0.011     0      +0.048     not counted                 0      1,383,594 um2 (47.90 %)
+repair-01, B      routed, ECO    +0.685     0      +0.060     not counted                 0      1,580,481 um2 (51.06 %)
+repair-01, B1 7   metal ECO      +0.684     0      +0.060     n/a                         0      as revision B
+signoff-11, A     routed, ECO    +0.381     0      +0.071     see record                  0      1,383,594 um2 (47.90 %)
+signoff-11, B     routed, ECO    +1.022     0      +0.043     see record                  0      1,580,481 um2 (51.06 %)
+signoff-11, B1    metal ECO      +1.005     0      +0.043     see record                  0      as revision B
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -190,3 +198,11 @@ metal-02 builds revision B and B1 again from the committed flow with spare
 flops at one site in three. Revision B1 reads -0.043 ns setup at the router
 on the crossing from ``hclk`` into the response register; two other orders
 of the value gates read -0.116 and -0.054 ns. B1 is not signed off.
+
+repair-01 repairs an upset or reset copy of every gated register on the
+next edge and gives each copy its own drivers of ``rst_n`` and ``hresetn``,
+and lays out revisions A and B again and revision B1 on B in seven passes
+of the metal-only stage. signoff-11 runs the sign-off command and the own
+checks on each of those layouts, one revision at a time, in the working
+build. Revisions A and B1 gave ``SIGNOFF PASS``; revision B's first run failed only on the count of bench runs.
+
