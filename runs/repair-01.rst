@@ -33,21 +33,21 @@ The slack and electrical checks of sign-off (``make slack-signoff``) ran on
 revision A. Figures are the router's at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold) unless a line names sign-off.
 
-========================  ===================  ===================  ====================
-Item                      Revision A           Revision B           Revision B1
-========================  ===================  ===================  ====================
-Cells synthesized         72,802 to 80,005     80,262 to 92,199     92,687
-Flip-flops synthesized    22,833 to 22,749     25,401 to 25,317     25,317
-Floorplan utilization     43.16% to 44.14%     44.86% to 45.97%     as B
-Routed utilization        47.90%               51.06% (50.49%       as B
-                                               without spares)
-Global route, setup/hold  +0.256 / +0.086 ns   +0.637 / +0.058 ns   n/a
-Final, setup/hold         +0.011 / +0.048 ns   +0.685 / +0.060 ns   +0.684 / +0.060 ns
-Sign-off slack check      +0.381 / +0.071 ns   see signoff-11       not run
-Pins over the slew limit  0                    0                    0
+========================  ====================  ====================  ====================
+Item                      Revision A            Revision B            Revision B1
+========================  ====================  ====================  ====================
+Cells synthesized         72,802 to 80,005      80,262 to 92,199      92,687
+Flip-flops synthesized    22,833 to 22,749      25,401 to 25,317      25,317
+Floorplan utilization     43.16% to 44.14%      44.86% to 45.97%      as B
+Routed utilization        47.90%                51.06% (50.49%        as B
+                                                without spares)
+Global route, setup/hold  +0.256 / +0.086 ns    +0.637 / +0.058 ns    n/a
+Final, setup/hold         +0.011 / +0.048 ns    +0.685 / +0.060 ns    +0.684 / +0.060 ns
+Sign-off slack check      +0.381 / +0.071 ns    see signoff-11        see signoff-11
+Pins over the slew limit  0                     0                     0
 ``final.def``             ``d6806b0db8c4b2a6``  ``45ea7eab939aa442``  ``12677072a3acf3da``
-Copy triples, closest     7,860, 10.88 um      10,365, 10.88 um     not run
-========================  ===================  ===================  ====================
+Copy triples, closest     7,860, 10.88 um       10,365, 10.88 um      see signoff-11
+========================  ====================  ====================  ====================
 
 3. Stops on the way
 -------------------

@@ -15,7 +15,7 @@ Part                        Commit                   Layout (``final.def``)
 B, first                    ``f342a5d``              ``45ea7eab939aa442``
 A                           ``807333b``              ``d6806b0db8c4b2a6``
 B1                          ``bb1aba1``              ``12677072a3acf3da``
-B, second                   ``6196466``          ``45ea7eab939aa442``
+B, second                   ``6196466``              ``45ea7eab939aa442``
 ==========================  =======================  ===========================
 
 The commits between them change the testbench and its list of runs in

@@ -50,7 +50,7 @@ these layouts.
 
 Revision B's first sign-off passed 30 checks and failed the design check,
 since the bench then had 13 runs against a bound of 12. The two new cases
-moved into the run `inject_reset`, and revision B was signed off again.
+moved into the run `inject_reset`, and revision B's sign-off was run again on the same layout.
 
 ## Releases
 
