@@ -516,7 +516,9 @@ section 3; 159.67 mW on the workload run. ``clk`` reaches the registers in
 apart, and ``hclk`` in 5.428 to 5.522 ns. The eight scan chains hold 25,446
 flip-flops (six of 3,181 and two of 3,180) with 2 lockup latches. The
 frozen checks found no change in ports, pins, pin order or outline against
-revision A's routed layout. Its first sign-off failed only the design check, on the count of bench runs, which the testbench then mended; a second sign-off of the same layout had not finished when this was written.
+revision A's routed layout. Its first sign-off failed only the design check,
+on the count of bench runs, which the testbench then mended, and the second
+sign-off of the same layout gave ``SIGNOFF PASS`` (31 checks).
 
 Revision B1's layout (``final.def`` ``12677072a3acf3da``) is revision B's
 with 52 spare cells, tie cells included, wired in metal: the decoder, the four value gates and
@@ -654,7 +656,7 @@ every gated register on the next edge and gives each copy its own drivers
 of ``rst_n`` and ``hresetn``, in all three revisions (run repair-01). Run
 signoff-11 ran the sign-off command and the own checks on each revision's
 layout of run repair-01 in the working build, one revision at a time.
-Revisions A and B1 gave ``SIGNOFF PASS`` (30 and 31 checks) and revision B failed only on the count of bench runs, with every own check passing on all three. A ``make signoff`` and a ``make release`` from a clean
+Revisions A, B and B1 gave ``SIGNOFF PASS`` (30, 31 and 31 checks), revision B in its second run after the first failed only on the count of bench runs, and every own check passed on all three. A ``make signoff`` and a ``make release`` from a clean
 checkout have not been run on these layouts.
 
 14 Build time and memory
@@ -669,9 +671,12 @@ Step                              Minutes  Own peak (GB)   Machine peak (GB)
 Revision B sign-off, first        60.3     38.7            43.9
 Revision A sign-off               57.8     34.4            40.9
 Revision B1 sign-off              65.7     37.3            39.1
+Revision B sign-off, second       52.0     38.0            46.3
 ================================  =======  ==============  ================
 
-The layout builds were not measured in this run. Run signoff-10 measured
+The machine peak of revision B's second run includes a CI run beside it,
+and came within 1 GB of the machine's memory. The layout builds were not
+measured in this run. Run signoff-10 measured
 about 9 GB for a layout build and 2.3 GB for a hand-off.
 
 A sign-off process peaks at up to 39 GB, mostly in the kit's DRC deck, so

@@ -204,5 +204,5 @@ next edge and gives each copy its own drivers of ``rst_n`` and ``hresetn``,
 and lays out revisions A and B again and revision B1 on B in seven passes
 of the metal-only stage. signoff-11 runs the sign-off command and the own
 checks on each of those layouts, one revision at a time, in the working
-build. Revisions A and B1 gave ``SIGNOFF PASS``; revision B's first run failed only on the count of bench runs.
+build. Revisions A, B and B1 gave ``SIGNOFF PASS``, revision B in a second run after its first failed only on the count of bench runs.
 

@@ -49,14 +49,19 @@ clean checkout was not run.
    PASS  electrical   19 of 19 items passed
    SIGNOFF PASS uplink_decoder_b1: 31 passed; not applicable: levels, faults, record
 
-Revision B's second run had not ended when this record was written.
+   revision B, second
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  mutants      2 of 2 items passed, 577 s
+   SIGNOFF PASS uplink_decoder_b: 31 passed; not applicable: levels, faults, record
 
 (Excerpts.) Revision B1's frozen check found no change in ports, pins, pin
 order, outline, base layers or clock tree against revision B's layout.
 Revision B's first run failed only its design check: the run
 ``inject_repair`` of run repair-01 was a thirteenth bench run, and the
 sign-off allows 12. Its two cases moved into ``inject_reset`` (commit
-``d0f2fb6``), and revision B was signed off again on the same layout.
+``d0f2fb6``), and revision B was signed off again on the same layout: the
+second run passed, and its mutant check caught the lane receiver's mutant
+that the first draw left (20 of 20 in control logic).
 
 3. Figures
 ----------
@@ -70,7 +75,7 @@ Recovery, worst (ss_100C_1v60)        +1.042 ns             +1.314 ns           
 Workload power (tt_025C_1v80)         174.59 mW             159.67 mW             159.68 mW
 IR drop, worst rail                   0.468% (8.42 mV)      0.468% (8.42 mV)      0.468% (8.42 mV)
 Coverage, lines and branches          100%, 100%            99.36%, 98.79%        99.36%, 98.79%
-Mutants, all and control              28 of 30, 20 of 20    27 of 30, 19 of 20    27 of 30, 20 of 20
+Mutants, all and control              28 of 30, 20 of 20    27 of 30, 20 of 20    27 of 30, 20 of 20
 Scan chains                           22,749 flops,         25,446 flops,         25,446 flops,
                                       2 lockup latches      2 lockup latches      2 lockup latches
 ``clk`` insertion at ss_100C_1v60     5.365 to 6.038 ns     5.546 to 6.211 ns     5.546 to 6.211 ns
@@ -93,10 +98,13 @@ Step                              Minutes  Own peak (GB)   Machine peak (GB)
 Revision B sign-off, first        60.3     38.7            43.9
 Revision A sign-off               57.8     34.4            40.9
 Revision B1 sign-off              65.7     37.3            39.1
+Revision B sign-off, second       52.0     38.0            46.3
 ================================  =======  ==============  ================
 
 The machine peak includes the builds, simulator runs and checks that ran
-beside each sign-off (the revision B1 stage, CI, hand-off SDC checks).
+beside each sign-off (the revision B1 stage, CI, hand-off SDC checks). A CI
+run beside revision B's second sign-off brought the machine within 1 GB of
+its 47 GB.
 
 5. Not run
 ----------

@@ -31,7 +31,7 @@ these layouts.
 
 | Target | Limit | A, `uplink_decoder` | B, `uplink_decoder_b` | B1, `uplink_decoder_b1` |
 |---|---|---|---|---|
-| Verdict | `SIGNOFF PASS` | PASS, 30 checks | FAIL on the bench-run count alone; second run not finished | PASS, 31 checks |
+| Verdict | `SIGNOFF PASS` | PASS, 30 checks | PASS, 31 checks (second run) | PASS, 31 checks |
 | Setup, every mode at ss, tt and ff | >= 0 with 0.35 ns uncertainty; aim 0.25 ns | +0.381 ns | +1.022 ns | +1.005 ns |
 | Hold, every mode at ss, tt and ff | >= 0 with 0.05 ns uncertainty | +0.071 ns | +0.043 ns | +0.043 ns |
 | Slew and load | SDC and Liberty limits | 0 pins over | 0 pins over | 0 pins over |
@@ -45,12 +45,14 @@ these layouts.
 | DRC, LVS, antennas | clean, 10 of 10, 0 | clean, 10 of 10, 0 | clean, 10 of 10, 0 | clean, 10 of 10, 0 |
 | Committed views | equal to the rebuilt ones | 4 of 4 | 4 of 4 | 4 of 4 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.36%, 98.79% | 99.36%, 98.79% |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | `final.def` | two builds equal | `d6806b0d` | `45ea7eab` | `12677072` |
 
 Revision B's first sign-off passed 30 checks and failed the design check,
 since the bench then had 13 runs against a bound of 12. The two new cases
-moved into the run `inject_reset`, and revision B's sign-off was run again on the same layout.
+moved into the run `inject_reset`, and the second sign-off of the same layout
+passed 31 checks, with the lane receiver's surviving mutant of the first
+draw now caught (20 of 20 in control logic).
 
 ## Releases
 
@@ -98,7 +100,8 @@ through placement. The equivalence proof of the placed netlist, the early sign-o
 and the project's own checks of the placed layout follow. `.ci/run`
 installs what is missing and calls it. From a clean checkout with an empty
 `HOME` it took 6 min 13 s on `2482665` on an idle machine and 10 min 42 s
-on `807333b` beside revision A's sign-off, against a limit of 20 minutes.
+on `807333b` beside revision A's sign-off and 7 min 33 s on `0bbc3f5`
+beside revision B's, against a limit of 20 minutes.
 
 ### Sign-off
 
