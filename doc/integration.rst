@@ -554,6 +554,12 @@ revision B (run signoff-11). The routing gate stands at -0.15 ns of setup on
 global routes, where revision B's layout read -0.478 ns until the tag
 store's flag was registered (run repair-01).
 
+Revision A's utilization at the floorplan is 44.14% in the frozen outline,
+against the required 43% (specification, section 14.1). The repair of the
+gated registers on the next edge grew its netlist after the outline was
+frozen, and the die area is held by the limits. The miss stands in
+``signoff/pending``.
+
 The lane logic forms one cloud at the middle of the die. The routed
 pictures of revisions A and B (``doc/layout_routed.png``,
 ``doc/layout_routed_b.png``) show it on the layouts of run repair-01. The
@@ -656,7 +662,7 @@ every gated register on the next edge and gives each copy its own drivers
 of ``rst_n`` and ``hresetn``, in all three revisions (run repair-01). Run
 signoff-11 ran the sign-off command and the own checks on each revision's
 layout of run repair-01 in the working build, one revision at a time.
-Revisions A, B and B1 gave ``SIGNOFF PASS`` (30, 31 and 31 checks), revision B in its second run after the first failed only on the count of bench runs, and every own check passed on all three. A ``make signoff`` and a ``make release`` from a clean
+Revisions A, B and B1 gave ``SIGNOFF PASS`` (30, 31 and 31 checks), revision B in its second run after the first failed only on the count of bench runs, and every own check passed on all three. That floorplan check held revision A to 44.1%; held to the required 43%, revision A's 44.14% is a miss, listed in ``signoff/pending`` (section 12.1). A ``make signoff`` and a ``make release`` from a clean
 checkout have not been run on these layouts.
 
 14 Build time and memory

@@ -655,8 +655,14 @@ Gated registers repaired on the next edge   Failing testbench cases of
 With the first four, synthesis counted 72,802 cells, 22,833 flip-flops and
 945,468 um2 of standard cells (run route-08), and the frozen outline gave
 43.16% utilization at the floorplan. With all five it counts 80,005 cells,
-22,749 flip-flops and 1,006,743 um2 (run repair-01), at 44.14%, and the
-floorplan check holds revision A to 44.1% with 0.5% either side.
+22,749 flip-flops and 1,006,743 um2 (run repair-01), at 44.14%. The
+floorplan check holds revision A to the required 43% with 0.5% either side,
+so revision A misses it. The die area is held by the limits, and 43% in this
+outline needs about 31,600 um2 (2.8%) less standard-cell footprint;
+synthesis for area gave 0.41% less (run area-01, not laid out). The miss
+stands in ``signoff/pending`` as ``base_utilization``, which the check reads:
+it reports a listed miss and fails on a miss without that row, or on the row
+once the target is met.
 
 14.2 Macros
 -----------

@@ -12,7 +12,7 @@ REV_B_PATCH := eco/revision_b.patch
 REV_B_POWER_PATCH := eco/revision_b_power.patch
 REV_B_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B_BUILD) DESIGN_JSON=$(REV_B_SRC)/design.json \
   SIGNOFF=signoff/$(DESIGN)_b.toml COMMITTED_VIEWS=views/revision_b \
-  FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION) SPARE_CELLS=1
+  FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION) FLOORPLAN_MISS_KEY= SPARE_CELLS=1
 # Revision B's utilization at the floorplan in revision A's frozen outline
 # (specification, section 16.6: 46.0%). The spare cells come with placement.
 REV_B_UTILIZATION := 46.0

@@ -9,7 +9,7 @@ REV_B1_SRC   := $(REV_B1_BUILD)/src
 REV_B1_PATCH := eco/revision_b1.patch
 REV_B1_MAKE   = $(MAKE) --no-print-directory BUILD=$(REV_B1_BUILD) DESIGN_JSON=$(REV_B1_SRC)/design.json \
   SIGNOFF=signoff/$(DESIGN)_b1.toml COMMITTED_VIEWS=views/revision_b1 \
-  FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION) SPARE_CELLS=1 METAL_ECO_BASE=$(REV_B_BUILD)/layout
+  FLOORPLAN_UTILIZATION=$(REV_B_UTILIZATION) FLOORPLAN_MISS_KEY= SPARE_CELLS=1 METAL_ECO_BASE=$(REV_B_BUILD)/layout
 
 # ---------------------------------------------------------------- sources
 $(STAMPS)/rev-b1-src: FORCE

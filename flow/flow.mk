@@ -14,9 +14,12 @@ CLOCK_PORTS   := clk hclk
 # are checked for reset cells shared by the copies.
 RESET_PORTS   := rst_n hresetn
 # Utilization at the floorplan in percent (specification, section 14.1):
-# revision A's outline was sized for 43% and holds 44.1% of today's netlist;
-# revision B's make passes the specification's figure for it.
-FLOORPLAN_UTILIZATION ?= 44.1
+# 43% for revision A, which sized the outline; revision B's make passes the
+# specification's figure for it. A miss of the target stands only as the row
+# FLOORPLAN_MISS_KEY of the pending list; revision B's make leaves it empty.
+FLOORPLAN_UTILIZATION ?= 43
+FLOORPLAN_MISS_KEY    ?= base_utilization
+FLOORPLAN_MISS_ARGS    = $(if $(FLOORPLAN_MISS_KEY),--pending signoff/pending --utilization-miss $(FLOORPLAN_MISS_KEY))
 
 # ---------------------------------------------------------------- reports
 .PHONY: layout-report
@@ -38,14 +41,14 @@ layout-picture: $(LAYOUT_DIR)/placed.def
 layout-checks: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
 	  --views $(LAYOUT_VIEWS) --config flow/config.tcl --limits $(LIMITS) \
-	  --utilization $(FLOORPLAN_UTILIZATION) $(if $(filter 1,$(SPARE_CELLS)),--spares)
+	  --utilization $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_MISS_ARGS) $(if $(filter 1,$(SPARE_CELLS)),--spares)
 	python3 scripts/check_separation.py $(LAYOUT_DIR)/placed.def $(LAYOUT_VIEWS) \
 	  --clock-ports $(CLOCK_PORTS) --report $(LAYOUT_DIR)/separation.rpt
 	python3 scripts/report_utilization.py $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 check-cases: $(LAYOUT_DIR)/placed.def
 	scripts/check_cases.sh $(LAYOUT_VIEWS) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def $(FLOORPLAN_UTILIZATION) \
-	  $(if $(filter 1,$(SPARE_CELLS)),--spares)
+	  $(if $(filter 1,$(SPARE_CELLS)),--spares) $(FLOORPLAN_MISS_ARGS)
 
 # ---------------------------------------------------------------- outline freeze
 # At RTL freeze the outline sized from the netlist becomes the fixed one.

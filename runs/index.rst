@@ -71,6 +71,7 @@ repair-01, B1 7   metal ECO      +0.684     0      +0.060     n/a               
 signoff-11, A     routed, ECO    +0.381     0      +0.071     see record                  0      1,383,594 um2 (47.90 %)
 signoff-11, B     routed, ECO    +1.022     0      +0.043     see record                  0      1,580,481 um2 (51.06 %)
 signoff-11, B1    metal ECO      +1.005     0      +0.043     see record                  0      as revision B
+area-01, A        synthesis      n/a        n/a    n/a        n/a                         n/a    about 43.97 % (est.)
 ================  =============  =========  =====  =========  ==========================  =====  ==================
 
 Runs up to place-03 used the netlist of 75,854 cells, place-04 and place-05
@@ -206,3 +207,6 @@ of the metal-only stage. signoff-11 runs the sign-off command and the own
 checks on each of those layouts, one revision at a time, in the working
 build. Revisions A, B and B1 gave ``SIGNOFF PASS``, revision B in a second run after its first failed only on the count of bench runs.
 
+area-01 synthesizes revision A for area against the required 43% at the
+floorplan. It gains 0.41% of standard-cell area, for an estimated 43.97%,
+and is not laid out; revision A's 44.14% stands as a listed miss.

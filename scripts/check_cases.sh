@@ -2,14 +2,26 @@
 # ============================================================================
 # check_cases.sh : each layout check fails on its bad input
 # ============================================================================
-# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF [UTILIZATION [--spares]]
+# Usage: scripts/check_cases.sh VIEWS_DIR FLOORPLAN_DEF PLACED_DEF [UTILIZATION [--spares]
+#          [--pending FILE --utilization-miss KEY]]
+# The pending arguments go to every floorplan check that holds the revision's
+# own target, so that a listed miss of it does not decide a case.
 set -u
 
 views=$1
 floorplan=$2
 placed=$3
 utilization=${4:-43}
-spares=${5:-}
+shift $(( $# < 4 ? $# : 4 ))
+spares=
+miss=()
+while [[ $# -gt 0 ]]; do
+  case $1 in
+    --spares) spares=--spares; shift ;;
+    --pending|--utilization-miss) miss+=("$1" "$2"); shift 2 ;;
+    *) echo "CASE FAIL arguments: unknown argument $1"; exit 1 ;;
+  esac
+done
 scripts=$(dirname "$0")
 root=$(cd "$scripts/.." && pwd)
 work=$(mktemp -d)
@@ -72,7 +84,7 @@ if patch -s -p1 -d "$work/tree" < "$root/tests/faults/routing_layer_met5.patch";
   expect_failure routing_layer_met5 "FAIL  layers       flow's top routing layer met5" \
     python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
       --config "$work/tree/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" \
-      --utilization "$utilization"
+      --utilization "$utilization" "${miss[@]}"
 else
   echo "CASE FAIL routing_layer_met5: the fault patch no longer applies"
   status=1
@@ -82,6 +94,20 @@ fi
 expect_failure utilization_off_target "FAIL  utilization  floorplan utilization [0-9.]* % (50 +- 0.5)" \
   python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
     --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" --utilization 50
+
+# a miss of the utilization target under a key that the pending list lacks,
+# and a pending row under which the utilization meets its target
+printf 'other_item  a row of another item\n' > "$work/pending"
+expect_failure utilization_miss_unlisted "FAIL  utilization  floorplan utilization [0-9.]* % (50 +- 0.5), not listed in $work/pending as base_utilization" \
+  python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
+    --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" --utilization 50 \
+    --pending "$work/pending" --utilization-miss base_utilization
+met=$(python3 "$scripts/report_utilization.py" "$views" "$floorplan" | awk 'NR == 2 { print $7 }')
+printf 'base_utilization  a miss that is no longer one\n' > "$work/pending_met"
+expect_failure utilization_row_met "FAIL  utilization  floorplan utilization [0-9.]* % ($met +- 0.5): met, but row base_utilization" \
+  python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
+    --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" --utilization "$met" \
+    --pending "$work/pending_met" --utilization-miss base_utilization
 
 # spare cells: demanded of a layout without them, or one spare input untied
 if [[ $spares == --spares ]]; then
@@ -94,7 +120,7 @@ else
   expect_failure spares_missing "FAIL  spares       spare cells present" \
     python3 "$scripts/check_floorplan.py" --floorplan "$floorplan" --placed "$placed" --views "$views" \
       --config "$root/flow/config.tcl" --limits "$root/signoff/uplink_decoder.limits.toml" \
-      --utilization "$utilization" --spares
+      --utilization "$utilization" "${miss[@]}" --spares
 fi
 
 exit $status

@@ -23,9 +23,19 @@ class Findings:
     def __init__(self):
         self.items = []
 
-    def expect(self, condition, group, text):
-        self.items.append((bool(condition), group, text))
+    def expect(self, condition, group, text, key=None):
+        self.items.append((bool(condition), group, text, key))
         return condition
+
+
+def pending_keys(path):
+    """The keys of a pending list: the first word of each row."""
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line[0].isspace() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def read_settings(path):
@@ -70,13 +80,14 @@ def check_settings(findings, settings, limits):
     findings.expect(int(settings["scan_chains"]) == 8, "scan", f"flow's scan chains {settings['scan_chains']} (8)")
 
 
-def check_utilization(findings, floorplan, placed, limits, target):
+def check_utilization(findings, floorplan, placed, limits, target, miss_key=None):
     # The target is the revision's utilization at the floorplan: 43% for
     # revision A, which sized the outline, and the figure that the
     # specification (section 16) gives for revision B in that frozen outline.
+    # A miss of it may stand only as a row of the pending list (miss_key).
     figures = utilization(floorplan)
     findings.expect(target - 0.5 <= figures["utilization"] <= target + 0.5, "utilization",
-                    f"floorplan utilization {figures['utilization']:.2f} % ({target:g} +- 0.5)")
+                    f"floorplan utilization {figures['utilization']:.2f} % ({target:g} +- 0.5)", miss_key)
     die = floorplan.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     goal = next(g for g in limits["goal"] if g["figure"] == "die_aspect_ratio")
@@ -285,8 +296,8 @@ def check_pins(findings, design, settings, srams):
         edge = edge_of(pin, die)
         layer = pin.layers[0]
         wanted_layer = vertical if side in ("south", "north") else horizontal
-        findings.items.append((edge == side and layer == wanted_layer, "pins",
-                               f"{name} on the {side} edge on {wanted_layer} (is {edge}, {layer})"))
+        findings.expect(edge == side and layer == wanted_layer, "pins",
+                        f"{name} on the {side} edge on {wanted_layer} (is {edge}, {layer})")
     for name, side in sides.items():
         pin = design.pins[name]
         base, index = bits(name)
@@ -294,14 +305,14 @@ def check_pins(findings, design, settings, srams):
             lane = index // 8
             x0 = srams[2 * lane].box[0]
             x1 = srams[2 * lane + 1].box[2]
-            findings.items.append((x0 <= pin.x <= x1, "pins", f"{name} under lane {lane}'s SRAM pair"))
+            findings.expect(x0 <= pin.x <= x1, "pins", f"{name} under lane {lane}'s SRAM pair")
         elif base in ("clk", "rst_n"):
-            findings.items.append((abs(pin.x - centre) <= 50 * units, "pins", f"{name} within 50 um of the south centre"))
+            findings.expect(abs(pin.x - centre) <= 50 * units, "pins", f"{name} within 50 um of the south centre")
         elif side == "north":
-            findings.items.append((abs(pin.x - centre) <= 400 * units, "pins", f"{name} within 400 um of the north centre"))
+            findings.expect(abs(pin.x - centre) <= 400 * units, "pins", f"{name} within 400 um of the north centre")
     for name, pin in design.pins.items():
         for layer in pin.layers:
-            findings.items.append((layer in METALS and METALS.index(layer) <= 3, "layers", f"pin {name} on {layer}, met4 or below"))
+            findings.expect(layer in METALS and METALS.index(layer) <= 3, "layers", f"pin {name} on {layer}, met4 or below")
 
 
 def check_layers(findings, design):
@@ -484,6 +495,9 @@ def main():
     parser.add_argument("--utilization", type=float, required=True,
                         help="the revision's utilization at the floorplan, in percent")
     parser.add_argument("--spares", action="store_true", help="the revision carries spare cells")
+    parser.add_argument("--pending", help="pending list whose rows may hold a listed miss")
+    parser.add_argument("--utilization-miss", metavar="KEY",
+                        help="row of the pending list under which a miss of the utilization target stands")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -500,7 +514,12 @@ def main():
                 if section not in design.sections:
                     raise LayoutError(f"{design.path} has no {section}")
         check_settings(findings, settings, limits)
-        check_utilization(findings, floorplan, placed, limits, args.utilization)
+        listed = set()
+        if args.utilization_miss:
+            if not args.pending:
+                raise LayoutError("--utilization-miss needs --pending")
+            listed = pending_keys(args.pending)
+        check_utilization(findings, floorplan, placed, limits, args.utilization, args.utilization_miss)
         srams = check_macros(findings, placed, settings)
         check_keepouts(findings, placed, settings, srams)
         check_pins(findings, placed, settings, srams)
@@ -512,17 +531,33 @@ def main():
         print(f"CHECK FAIL floorplan: cannot run: {error}")
         return 1
 
-    summary = defaultdict(lambda: [0, 0])
-    for passed, group, text in findings.items:
+    # A failed item whose key is a row of the pending list is a listed miss:
+    # printed, and not counted as a failure. A row whose item passes must go.
+    summary = defaultdict(lambda: [0, 0, 0])
+    misses = []
+    for passed, group, text, key in findings.items:
+        if key and key in listed and passed:
+            passed, text = False, f"{text}: met, but row {key} of {args.pending} lists it as a miss"
+            key = None
+        if not passed and key and key in listed:
+            summary[group][2] += 1
+            misses.append(key)
+            print(f"MISS  {group:<12} {text}, listed in {args.pending} as {key}")
+            continue
+        if not passed and key:
+            text = f"{text}, not listed in {args.pending or 'a pending list'} as {key}"
         summary[group][0 if passed else 1] += 1
         if not passed or (args.verbose and group != "pins"):
             print(f"{'pass' if passed else 'FAIL'}  {group:<12} {text}")
-    for group, (good, bad) in summary.items():
-        print(f"{group:<12} {good:>5} passed {bad:>5} failed")
-    failed = sum(bad for good, bad in summary.values())
+    for group, (good, bad, missed) in summary.items():
+        print(f"{group:<12} {good:>5} passed {bad:>5} failed" + (f" {missed:>5} listed as missed" if missed else ""))
+    failed = sum(bad for good, bad, missed in summary.values())
     if failed:
         print(f"CHECK FAIL floorplan: {failed} items")
         return 1
+    if misses:
+        print(f"CHECK OPEN floorplan: {len(misses)} missed, listed in {args.pending} as {', '.join(misses)}")
+        return 0
     print("CHECK PASS floorplan")
     return 0
 

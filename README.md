@@ -37,7 +37,7 @@ these layouts.
 | Slew and load | SDC and Liberty limits | 0 pins over | 0 pins over | 0 pins over |
 | Frame interval, four full lanes | <= 8.0 cycles | 7.997 | 7.997 | 7.997 |
 | Cells synthesized | at most 108,000 (1.5 x 72,000) | 80,005 | 92,199 | 92,687 (B1's RTL) |
-| Utilization at the floorplan, routed | 44.1% (A), 46.0% (B), 0.5% either side | 44.14%, 47.90% | 45.97%, 51.06% | as B |
+| Utilization at the floorplan, routed | 43% (A), 46.0% (B), 0.5% either side | 44.14% (miss, listed in `signoff/pending`), 47.90% | 45.97%, 51.06% | as B |
 | Die area, aspect ratio | 6,356,000 to 6,356,700 um2; 3.96 to 4.04 | 6,356,348 um2, 4.002 | outline frozen to A | outline frozen to B |
 | Copy separation, reset drivers per copy | >= 10 um, no shared reset cell | 10.88 um, 7,860 triples | 10.88 um, 10,365 triples | 10.88 um, 10,365 triples |
 | Static IR drop a rail, SRAM at 5 mW | <= 3% | 0.468% (8.42 mV) | 0.468% (8.42 mV) | 0.468% (8.42 mV) |
@@ -73,7 +73,9 @@ driver, in all three revisions (run repair-01).
 ## Open items
 
 `signoff/pending` lists the surviving mutants that no port-level case can
-catch, with the cases that were tried. Figures that involve the SRAMs rest
+catch, with the cases that were tried, and revision A's utilization at the
+floorplan, 44.14% against the required 43% in the frozen outline
+(specification, section 14.1). Figures that involve the SRAMs rest
 on the macro's typical view and are estimates. Density is not checked and
 is left to the chip. Revision A needs `hresetn` pulsed with `rst_n` after
 shift mode. A clean `make signoff` and `make release` of the three layouts
