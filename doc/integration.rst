@@ -582,9 +582,10 @@ as well (section 8). Revision B clears such a request. No RTL case of the
 testbench starts the slave in that state, and only the gate-level
 ``core_reset`` run after shift mode reaches it (run rev-b-02).
 
-Revision B draws 170.75 mW on the workload (run power-03), within the target
-of 175 mW but 10.75 mW over the aim of 160 mW. The SRAM ports are still
-clocked on every edge, and 20.1 mW of that falls on edges without an access.
+Revision B draws 159.67 mW on the workload and revision B1 159.68 mW (run
+signoff-11, on the layouts of run repair-01). The SRAM ports are still
+clocked on every edge, and in run power-01 20.1 mW of the workload power
+fell on edges without an access.
 A single gate on a port would keep its enable in a latch that is not
 triplicated (design review, finding P1), and a port clock voted from three
 per-copy gates has not been built.
